@@ -57,6 +57,17 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers; the tester holds the resets static during shift"
 
+# Constant outputs and unread inputs of the final netlist (structure)
+[[allow]]
+what = "constant_output"
+names = ["line_tx_cm[5]", "line_tx_cm[9]"]
+reason = "the mapper announces Cm as 475 or 476 (specification, GMP mapper) and sends 0 on a frame without a good start; bits 5 and 9 are 0 in all three values"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32 bits wide at word addresses (Yarra-TCM interface, register map); the APB slave takes paddr[11:2] and ignores the byte offset"
+
 [power]
 workload = "test=workload"
 from_ns = "measure_start_ns"
