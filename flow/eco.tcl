@@ -4,6 +4,13 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 set out $::env(OUT_DIR)
 set reports $::env(REPORT_DIR)
+# Setup margin of the repair (ps): the repair times the nets that it makes
+# on estimated wires, and their routed wires come later
+set eco_setup_margin 15
+# Detailed-routing passes of the ECO: the first routes the changed nets,
+# the second repairs what that left; each later pass of run 12's route took
+# 29 to 41 minutes on 14 threads, so the ECO stops after two
+set eco_end_iteration 1
 
 read_db $out/5_route.odb
 source flow/kit_corners.tcl
@@ -40,30 +47,44 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set slew_misses [sta::max_slew_violation_count]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew misses" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses]
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
-    # Note each instance's master and place before the repair
-    set block [ord::get_db_block]
-    set before [dict create]
+
+# Master and place of every instance
+proc snapshot {block} {
+    set places [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
+    return $places
+}
 
-    # Repair slew, setup and hold with the global routing kept in step
-    global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
-    repair_design
-    repair_timing -setup -skip_last_gasp
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
-    set_dont_use $hold_cells
-    legalize
+# Pins of every signal net
+proc connectivity {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
 
-    # Drop the wires of every net on a new, resized or moved instance
+# Drop the wires of every net on an instance that is new, resized or moved
+# since the snapshot, and of every net whose pins changed. A routed wire
+# keeps references to the pins that it reached, so it must go before the
+# next timing command reads the routing (run 12's trials stopped with
+# signal 11 in getSignalWireCount and in the router's reading of the
+# design when stale wires were kept).
+proc drop_changed_wires {block places pins} {
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        if {[dict exists $places $name]
+            && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -73,20 +94,84 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
             }
         }
     }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [lsort $names]} {
+            dict set touched [$net getName] $net
+        }
+    }
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        dict set ::eco_rerouted $name 1
     }
-    puts "eco: rerouting [dict size $touched] nets"
+}
+set ::eco_rerouted [dict create]
+
+# Legalize with every instance that is unchanged since a snapshot locked
+proc legalize_changed {block places} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+            && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco: [llength $locked] cells held in place during legalization"
+}
+
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
+    # Note each instance's master and place before the repair
+    set block [ord::get_db_block]
+    set before [snapshot $block]
+    set wired [connectivity $block]
+
+    # Repair slew, setup and hold with the global routing kept in step
+    global_route -start_incremental -congestion_iterations $route_congestion_iterations -allow_congestion
+    repair_design
+    repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $hold_cells
+    # Hold buffers load nets whose slew was already near the limit (run 12's
+    # trial: 36 pins over it after one pass), so slew is repaired once more
+    repair_design
+
+    # Legalize with every unchanged cell locked, so that only new and
+    # resized cells move and the routed wires of the rest stay valid
+    legalize_changed $block $before
+
+    # Drop the wires of every net that the repairs changed
+    drop_changed_wires $block $before $wired
+    puts "eco: rerouting [dict size $::eco_rerouted] nets"
     global_route -end_incremental -congestion_iterations $route_congestion_iterations -allow_congestion \
         -congestion_report_file $reports/eco_congestion.rpt
     global_connect
 
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_repaired.rpt
+    report_checks -path_delay max -group_path_count 5 -digits 1 >> $reports/eco_repaired.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/eco_repaired.rpt
+
     # Route the changed nets in detail
     set_thread_count $route_threads
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_end_iteration -verbose 1
 } else {
     puts "eco: nothing to repair"
 }
