@@ -136,6 +136,9 @@ reads 316.2 to 417.9 ps and 101.6 ps (clock_tree.rst). Runs 6 to 9 were made
 on commits 4c4e861 to cbff06d; run 10 on 8cbbc95 (from the clock-tree
 database of 84b2bb7), run 11 on 54ad2aa and run 12 on the commits from
 3d2d9df to df09de5 (the fill list changed before finishing).
+Run 12 was rebuilt from an empty build folder on commit 3f81c3f with the
+same figures (routing.rst). The trials of the ECO stage on its routed
+database are recorded in eco.rst; no routed ECO database exists yet.
 
 The lock check that decided the line format is recorded in
 line_format_lock.rst. The layout picture, yarra_tcm_place.png, is drawn by

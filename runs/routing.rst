@@ -262,3 +262,19 @@ on M2 to M4 mostly, where the placement is densest (58% after the tree and
 its 30,234 hold buffers); freeing M7 did not change that. The database is
 routed but not clean: the later passes, the ECO stage and the sign-off run
 on it are still to come.
+
+Run 12 rebuilt from a clean checkout
+------------------------------------
+
+``make ECO=no gds views`` rebuilt run 12 on a new machine of the same kind
+(15 cores, 48 GB and a 32 GB swap file), from an empty build folder, on
+commit 3f81c3f, whose flow inputs are those of run 12 (only the ECO stage
+script, which this build does not run, had changed). It took 11,320 s
+(3 hours 9 minutes): synthesis 164 s, floorplan and grid 17 s, placement
+484 s, clock tree and repair 461 s, global route and repair 686 s, detailed
+route 8,931 s, finishing 195 s, GDS 172 s and the two views 208 s. The
+detailed router left the same counts after each pass as run 12 (143,292,
+74,686, 71,016 and 50,889) and peaked at 47.8 GB again; its passes took
+34, 37, 29 and 44 minutes. The finished database gives the same timing as
+run 12's: worst setup -262.83 ps, TNS -901.18 ps, worst hold -41.0 ps
+(``reports/final_timing.rpt``).
