@@ -17,10 +17,12 @@ at 1.0 GHz.
 The block is not signed off. Run 12 is the first to go through detailed
 routing (`runs/routing.rst`), stopped after four passes with 50,889 router
 violations left, and was finished and streamed to GDS without the ECO
-stage. Its first full `signoff run` (both modes, `--record`) was still in
-its timing audit at this commit; the checks that had ended are in the
-table below, and each miss stands in `signoff/pending`. Figures below name the run that made them
-(CHANNELS = 5; run numbers are those of `runs/README.rst`).
+stage. It was rebuilt from an empty build folder on commit 3f81c3f with the
+same figures, and its full `signoff run` (both modes, func and shift,
+`--record`) ran on that rebuild: SIGNOFF FAIL in 6,706 s on 8 jobs, with 20 checks passed, rtl, ir, drc, lvs, slack and electrical open, and routing and clocks failing because `signoff/pending` did not list them yet (it does now). `runs/signoff.csv` holds its
+figures, and each miss stands in `signoff/pending` with its figure and
+cause. Figures below name the run that made them (CHANNELS = 5; run numbers
+are those of `runs/README.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,12 +41,26 @@ table below, and each miss stands in `signoff/pending`. Figures below name the r
 | DRC | no violation | 16 of 19 judged rules fail in 128 of 640 windows (open) | run 12, `signoff run` (drc) |
 | LVS | every pin on its net | 591 shorts (open) | run 12, `signoff run` (lvs) |
 | slew and capacitance | Liberty's and the SDC's limits | 1,176 pins over the slew limit at SS, 1 over capacitance (open) | run 12, `signoff run` (electrical) |
-| equivalence, gate-level simulation, power, placement, grid, crossings, corners, parasitics, mutants, coverage, bench | as the sign-off limits give | pass | run 12, `signoff run` |
-| match to the RTL, structure | as the sign-off limits give | fail: see `signoff/pending` (open) | run 12, `signoff run` (rtl, structure) |
+| equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, mutants, coverage, bench | as the sign-off limits give | pass | run 12 rebuilt, `signoff run` |
+| match to the RTL | as the sign-off limits give | 8,506 RTL registers left without a partner, most of them under the same names in the netlist; 5 points differ over random cycles (open, `signoff/pending`) | run 12 rebuilt, `signoff run` (rtl) |
 | static IR drop | at most 2% per rail | 2.66% on VDD, 2.18% on VSS, at the tx counter macro (open) | run 12, `signoff run` (ir) |
-| routing, antennas, clocks, SDC, exceptions and the rest | as the sign-off limits give | not ended at this commit | run 12, `signoff run` |
+| routing | no open, no short, the technology LEF's rules | no open; 15,125 shorts and 39 of 43 rule items fail, 50,543 router violations (open) | run 12 rebuilt, `signoff run` (routing) |
+| clock slew | at most 60 ps at TT | 120.4 ps on 37 of 27,170 clock pins, one leaf of the transcoder's gated clock (open) | run 12 rebuilt, `signoff run` (clocks) |
+| SDC, constrained ports, exceptions, power, goals | as the sign-off limits give | pass (138.1 mW on the workload) | run 12 rebuilt, `signoff run` |
+| hardened levels, faults, antennas, frozen, rebuilt views | | not applicable: no hardened block, no project fault listed, no antenna rules in the kit, nothing frozen or rebuilt | run 12 rebuilt, `signoff run` |
 | coverage | 90% of lines and branches | 99.87% of lines, 99.26% of branches | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%) and 16 of 20 (80%) | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%) and 16 of 20 (80%); the 8 survivors are listed below (open) | run 12 rebuilt, `signoff run` (mutants) |
+
+The mutants check passes, but eight mutants survive the bench, and each
+still needs a better test (none was written yet): 1 and 33 in the transmit
+buffer's staging state (`tcm_tx_buffer.v` lines 79 and 163), 101 in its
+push pairing (line 96), 15 and 107 holding a clock gate open (the
+delineator's fine stage and a transmit counter bank), 29 in the pacer's
+clamp (`tcm_rx_pacer.v` line 338), 103 in the delineator's gap count
+(line 274) and 108 in the counter flush address (`tcm_counter_bank.v`
+line 75). Mutants 15 and 107 change only when a register is clocked, not
+what it holds while it is read, so a functional test may not be able to
+see them; that was reasoned, not shown.
 
 The design came out at about twice the planned size. At CHANNELS = 4, 5 and
 6, synthesis gives 110,338, 117,960 and 126,600 cells: most of the logic is
@@ -92,14 +108,17 @@ and reruns only when the content of its inputs changes.
 finishes the detailed-route database without the ECO stage; the first line
 of `reports/final_timing.rpt` names the database that was finished.
 
-The wall time of `make signoff` from a clean checkout has not been measured
-in one piece. Run 12's stages took: place about 10 minutes, clock tree and
-repair about 12, global route and repair 10 (626 s), detailed route 2 hours
-7 minutes (7,934 s, four passes on 14 threads), finishing 232 s and GDS
-209 s; synthesis took 4.6 minutes (275 s) in an earlier run. The sign-off
-run on 6 jobs had taken over 80 minutes when this was written (its timing
-audit still running); the own checks took about 10 minutes and their fault
-demonstrations about 15. Run 12's views took 195 s (SS) and 158 s (FF).
+The wall time of `make signoff` from a clean checkout was measured in
+three parts on one machine of 15 cores and 48 GB with a 32 GB swap file,
+on commit 3f81c3f without the ECO stage: `make ECO=no gds views` from an
+empty build folder took 11,320 s (synthesis 164 s, floorplan and grid 17 s,
+placement 484 s, clock tree and repair 461 s, global route and repair
+686 s, detailed route 8,931 s, finishing 195 s, GDS 172 s, views 208 s);
+the `signoff run` on 8 jobs took 6,706 s; the own checks took
+474 s and their fault demonstrations 420 s, run beside the sign-off run.
+Run one after the other, as `make signoff` does, that is about
+18,920 s (5 hours 15 minutes). The ECO stage has not been timed, since no routed ECO
+database exists yet (`runs/eco.rst`).
 
 ## Sign-off
 
