@@ -13,8 +13,11 @@ set cts_group_buffer BUFx5_ASAP7_75t_SL
 
 # Leaf sizes
 # A leaf driver steps up one size where its registers see more than this
-# clock slew (ps) at SS.
-set cts_leaf_slew 70
+# clock slew (ps) at SS on the placement estimate. Run 14's extracted tree,
+# stepped at 70 ps, had leaves of up to 159 ps at SS (small copied gates
+# driving groups 23 um wide) and 370 clock pins over the 60 ps limit at TT,
+# so the step now comes earlier.
+set cts_leaf_slew 50
 set cts_gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
                     ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set cts_buffer_sizes {BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

@@ -103,6 +103,10 @@ write_db $out/3_1_global_place.odb
 # Pull the transmit staging queue to its macros
 source flow/place_staging.tcl
 
+# One copy of each widely read retimed reset register for each group of its
+# loads
+source flow/place_resets.tcl
+
 # Stitch the scan chains by location
 source flow/scan.tcl
 

@@ -7,6 +7,11 @@ set reports $::env(REPORT_DIR)
 # Setup margin of the repair (ps): the repair times the nets that it makes
 # on estimated wires, and their routed wires come later
 set repair_setup_margin 15
+# Margins of the second round, on global routes: run 14's detailed route and
+# extraction came out 35 ps below that round's estimate (-96.1 ps, then
+# -131.2 ps), and 670 pins that it left under the slew limit ended over it
+set repair_global_setup_margin 40
+set repair_global_slew_margin 20
 
 read_db $out/5_route.odb
 source flow/kit_corners.tcl
@@ -206,9 +211,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
     }
     set before_global [snapshot $block]
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
+    repair_design -slew_margin $repair_global_slew_margin -cap_margin $repair_global_slew_margin
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -skip_last_gasp -setup_margin $repair_setup_margin
+    repair_timing -setup -skip_last_gasp -setup_margin $repair_global_setup_margin
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $repair_hold_margin
     repair_timing -hold -hold_margin $repair_hold_margin
