@@ -917,6 +917,17 @@ reset flops, so all other flops map to the ASAP7 scan flop SDFH. The memories
 are not cleared. Their contents become unreachable when the pointers reset,
 and the counter macros are cleared by the sweep.
 
+In the layout, a ``rst_n_q`` that more than 128 cells read is copied after
+global placement: its loads are split by place into groups of at most 48,
+the register keeps the first group and a copy (``rst_n_q_copyN``, with the
+same D, clock and scan enable) drives each other group from the group's
+centre. Every copy takes the same value on the same edge, so the behaviour
+at the ports is unchanged, and each copy is a scan flop in a chain. The
+receive delineator's reset reached 655 loads across the south strip from
+one register, through about 900 ps of buffered wire to the farthest of its
+copied clock gates' enables (run 14), which the copies cut to one group's
+span.
+
 .. list-table::
    :header-rows: 1
 
@@ -1257,7 +1268,8 @@ macro clock pins included, at SS, TT and FF, and clock slew within 60 ps at TT
 at every clock pin. The centre of the core lies on the macro row, and the rows
 nearest to it are the pin channels, where global routing is most congested. The
 tree is therefore built in two halves. Two buffers under the pin each drive a
-wide-rule trunk (twice the width and spacing on M4 to M7), one to the centre of
+wide-rule trunk (three times the width and twice the spacing on M4 to M7;
+the kit forbids a wire end of an even multiple of the minimum width), one to the centre of
 the north half and one straight over the macro row on the vertical layers to
 the centre of the south half, so that no sink is more than about 210 um from
 the root of its half. The earlier half is delayed at its root.
@@ -1268,7 +1280,10 @@ centroid of its group. A copy keeps the enable, test enable and clock nets of
 its gate. The ungated registers get groups of the same size behind buffers
 whose delay matches a gate's. Gates and group buffers are the leaves of one
 tree, so that gated and ungated registers arrive together, and a leaf group
-that still arrives early gets delay buffers in front of it. The macro clock
+that still arrives early gets delay buffers in front of it. A leaf driver
+steps up a size while its registers see more than 50 ps of clock slew at SS
+on the placement estimate, which leaves room for the extracted wires (run 14,
+stepped at 70 ps, had 370 clock pins over the 60 ps limit at TT). The macro clock
 pins hang on the register tree after clock tree synthesis and may run up to
 40 ps early within the skew window, which with hold buffers covers their 50 ps
 hold. Registers at the ports lie near the mean arrival. SLVT is kept for the
