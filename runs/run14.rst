@@ -217,9 +217,57 @@ Later in the same run, both revisions:
 Port skew, which missed in run 13 at 65.9 ps, passes in both revisions.
 The routing check of both revisions, the base's faults, the goals, the
 record and the own checks of both had not ended at 15:59, when the
-session's time ran out, so no ``runs/signoff.csv`` was written and the
-verdicts were not printed. The sign-off step runs again on the same build
-folder in the next session (make redoes no finished stage); the flow changes
-committed after the release commit would rebuild from the clock tree on, so
-that run is made on commit 9c2bc1c or becomes run 15.
+session's time ran out.
 
+Second part: the sign-off step again
+------------------------------------
+
+The next session ran ``make signoff SIGNOFF_ARGS=--record`` again in the
+same clone on commit 9c2bc1c with the same build folder, from 16:26. Make
+found every stage up to date and ran only the sign-off step: both
+``signoff run`` from the start (a run empties its folder), then the own
+checks and their faults. Every check that had ended in the first part gave
+the same result and figure. The checks that had not ended:
+
+.. code-block:: text
+
+   yarra_tcm
+   PASS  routing      6 of 6 items passed, 7577 s
+         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  goals        3 of 3 items passed
+   PASS  faults       1 of 1 items passed, 141 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=21341 wire_length_um=1.7352e+06 power_mw=142.09 setup_slack_ns=-0.13119 hold_slack_ns=-0.004181 timed_endpoints=1.1525e+05
+   SIGNOFF FAIL yarra_tcm (not signed off): 24 passed; failed: drc; open: slack, clocks, electrical
+
+   yarra_tcm_eco
+   PASS  routing      6 of 6 items passed, 7579 s
+   PASS  goals        4 of 4 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=21356 wire_length_um=1.74e+06 power_mw=142.17 setup_slack_ns=-0.13371 hold_slack_ns=-0.007684 eco_cells=162
+   SIGNOFF OPEN yarra_tcm_eco (not signed off): 25 passed; open: slack, clocks, electrical
+
+Own checks (``scripts/own_checks.sh``), both revisions:
+
+.. code-block:: text
+
+   PASS  reset_sim        16 outputs known after the reset
+   PASS  scan_sim         16 chains, 27179 flops
+   OPEN  clock_tree       SS insertion 432.1 ps (limit 350) at u_tx_buffer.g_entry[0].data[257]/CLK;
+                          skew 166.1 ps at SS, 144.9 ps at TT, 142.5 ps at FF (limit 80);
+                          the 10 macro clock pins within the window at every corner
+   PASS  slvt_share       14.63% of logic cells (19,067 of 130,315)
+   PASS  outline          1.6000:1, 52.02% starting utilization, die as signoff/outline.toml
+   PASS  eco_reset_sim, eco_scan_sim (27180 flops), eco_frozen
+   OWN CHECKS PASS or OPEN
+
+Each own check then failed on its faulty copy, as it must (scan input
+moved, clock gate held, reset unknown, clock tree, SLVT share, outline,
+moved macro). ``make signoff`` ended with status 2, because the base's
+sign-off fails on DRC and both revisions stay open on slack, clocks and
+electrical. The record is ``runs/signoff.csv``.
+
+The latest sinks at SS and TT are flops of the staging queue's entries
+(``u_tx_buffer.g_entry``), which ``flow/place_staging.tcl`` moves beside the
+transmit macros after global placement; why their branches are the latest
+was not traced in this run.
