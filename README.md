@@ -14,20 +14,23 @@ at 1.0 GHz.
 
 ## Release run
 
-Run 14 is the release run for release 1.0, on commit 9c2bc1c: one
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder
-(`runs/run14.rst`, which gives the commit on which each stage ran). Every
-stage of both revisions ran, and both databases are routed with no
-violation. The block is not signed off. Of the sign-off checks, those listed
-in `runs/run14.rst` had ended when this was written: setup, hold and slew
-miss in both revisions, and clock slew misses at TT (open in
-`signoff/pending`); IR drop, SDC, the ports and the exceptions pass; and the
-base's DRC found two M4.W.3 markers on a clock trunk, which were not on the
-pending list, so the base revision fails. Routing, the faults, the goals, the
-record and the own checks had not ended when the session's time ran out. A sign-off step cut
-by the session's end is run again on the same build folder and commit, and
-make redoes no finished stage. Commits after 9c2bc1c change the flow for the
-next run and were not run.
+**Release 1.0 is commit 9c2bc1c** (tag `release-1.0`), made by run 14:
+one `make signoff SIGNOFF_ARGS=--record` from an empty build folder
+(`runs/run14.rst`, which gives the commit on which each stage ran, and the
+sign-off step, which was cut by a session's end and run again on the same
+build folder and commit). Every stage of both revisions ran, both
+databases are routed with no violation, and the record is
+`runs/signoff.csv`. **The block is not signed off**: `signoff run` gives
+SIGNOFF FAIL for `yarra_tcm` (DRC: two M4.W.3 markers on a clock trunk;
+open: setup, hold, slew and clock slew) and SIGNOFF OPEN for
+`yarra_tcm_eco` (open: the same setup, hold, slew and clock slew); the own
+checks pass except the clock tree (open). Every miss is listed in
+`signoff/pending` with its best figure and cause.
+
+Commits after 9c2bc1c change the flow for the next run, run 15 (reset
+register copies, clock leaf sizing, repair margins, the scan enable's
+repair and a three-times-wide clock trunk); its figures so far are under
+"What is open", and no `make signoff` has ended on them.
 
 ## Targets and results
 
@@ -39,24 +42,24 @@ Sign-off figures are from `signoff run` in that run, own checks from
 |---|---|---|---|
 | setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -131.2 ps on 211 of 56,742 endpoints (TNS -11.4 ns), `u_rx_delineator.rst_n_q` to the enables of its coarse clock gate's copies (open; run 13: -410.2 ps on 544) | `signoff run` |
 | hold at FF, 8 ps uncertainty | no negative slack | -4.2 ps on 3 endpoints, `u_transcoder.body_data` to the staging queue (open; run 13: -37.2 ps on 188) | `signoff run` |
-| client throughput, five clients | at least 206.0 Gb/s | passes (bench 16 of 16); the figure is in the run's figures line, not yet read | `signoff run` (bench) |
-| clock insertion delay | at most 350 ps at SS | not yet run in run 14 (run 13: 393.8 ps extracted) (open) | `make clock-report` |
-| clock skew, all sinks with the 10 macro clock pins | within 80 ps | not yet run in run 14 (run 13: 138.8 ps at SS, 122.7 ps at TT, 116.7 ps at FF) (open) | `make clock-report` |
-| SLVT share | at most 32% of cells | not yet run in run 14 (run 13: 14.59%) | `make slvt-share` |
-| outline | 1.6:1 from 52% starting utilization | 313.200 x 195.750 um die, the floorplan of run 13; the check had not run | `make outline-check` |
-| scan | 16 chains, 0 to 14 within 5% | 16 chains; `make scan-sim` had not run | `make scan-sim` |
-| four-state reset | no output unknown after reset | `make reset-sim` had not run | `make reset-sim` |
+| client throughput, five clients | at least 206.0 Gb/s | 206.21 Gb/s (bench 16 of 16) | `signoff run` (bench) |
+| clock insertion delay | at most 350 ps at SS | 432.1 ps at SS, at `u_tx_buffer.g_entry[0].data[257]` (open; run 13: 393.8 ps) | `make clock-report` |
+| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 166.1 ps at SS, 144.9 ps at TT, 142.5 ps at FF; the macro pins lie within the window (open; run 13: 138.8, 122.7 and 116.7 ps) | `make clock-report` |
+| SLVT share | at most 32% of cells | 14.63% of logic cells (19,067 of 130,315) | `make slvt-share` |
+| outline | 1.6:1 from 52% starting utilization | 1.6000:1, 52.02%, die 313.200 x 195.750 um as `signoff/outline.toml` | `make outline-check` |
+| scan | 16 chains, 0 to 14 within 5% | 16 chains, 1,806 or 1,807 flops in chains 0 to 14, 87 in chain 15; a pattern shifts through all 27,179 flops | `make scan-sim` |
+| four-state reset | no output unknown after reset | passes, 16 outputs known | `make reset-sim` |
 | size | about 50,000 placed instances (estimate) | 118,255 cells at synthesis; size passes | `signoff run` (size) |
 | global-route overflow at the 0.25 derate | none | 2 after the global-route repair (run 13: 39); 6 in the post-route repair's global route | flow reports |
 | detailed routing | no violation | none, in the route and in the route from scratch after the repair | flow reports |
 | DRC | no violation beyond a stock block's | 2 markers of M4.W.3 on the north clock trunk, whose double-width wire breaks the rule on M4 (open) | `signoff run` (drc) |
 | LVS | every pin on its net | passes | `signoff run` (lvs) |
-| routing | no open, no short, the technology LEF's rules | had not ended (run 13: passes, 1.755 m of wire) | `signoff run` (routing) |
+| routing | no open, no short, the technology LEF's rules | passes (1.735 m of wire) | `signoff run` (routing) |
 | static IR drop | at most 2% per rail | passes in both revisions | `signoff run` (ir) |
 | slew and capacitance | Liberty's and the SDC's limits | 1,046 pins over the slew limit at SS (532 at TT, 573 at FF), worst the scan-enable pins of the receive counter bank's copied clock gates at 703 ps (open; run 13: 2,747 at up to 9.4 ns); capacitance passes | `signoff run` (electrical) |
 | match to the RTL | as the sign-off limits give | passes; 182 of 84,874 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
 | clock slew at TT, port skew | at most 60 ps, 50 ps | 370 clock pins over the slew limit at TT, worst 132.0 ps at `u_tx_buffer.g_entry[3].data[384]` (open; run 13: 129 pins, 134.3 ps); port skew now passes | `signoff run` (clocks) |
-| equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power (not yet read mW), SDC, constrained ports, exceptions, faults | as the sign-off limits give | equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics and power pass; SDC, constrained ports and exceptions pass; faults had not ended | `signoff run` |
+| equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power, SDC, constrained ports, exceptions, faults, goals | as the sign-off limits give | all pass; power 142.09 mW at TT over `test=workload` (an estimate: the SRAMs have no power view) | `signoff run` |
 | coverage | 90% of lines and branches | passes | `signoff run` (coverage) |
 | mutants | 85% of 30, 70% of 20 in control logic | passes; survivors 15, 29, 103 and 107 (below) | `signoff run` (mutants) |
 
@@ -137,7 +140,8 @@ mapping of every module that the patch leaves unchanged.
 | DRC, LVS, gate-level simulation, placement, grid, crossings, corners, power | pass | run 14, `signoff run` |
 | IR drop, SDC, ports, exceptions | pass | run 14, `signoff run` |
 | clock slew at TT | 389 clock pins over 60 ps, worst 131.9 ps: the base's tree (open) | run 14, `signoff run` (clocks) |
-| routing, goals (cells added plus moved), own checks | had not ended when the session's time ran out | |
+| routing, goals (cells added plus moved at most 200) | pass | run 14, `signoff run` (routing, goals) |
+| reset-sim, scan-sim (27,180 flops), the frozen macros and grid | pass | run 14, `scripts/own_checks.sh` |
 
 ## RTL freeze
 
