@@ -137,8 +137,8 @@ each run that changed the flow.
      - 59,645 after the first pass, 0 after the ninth
      - 34,821 (59%) after global route, 136,946 instances
      - routing.rst, hold_buffers.rst, clock_tree.rst
-   * - 14, the release run: staging queue beside its macros, line port's own ready register, scan enable repaired after the tree, second post-route repair round on global routes
-     - ``make signoff`` from an empty build folder: routed with no violation, finished, both revisions signed off
+   * - 14, the release run (release 1.0, commit 9c2bc1c): staging queue beside its macros, line port's own ready register, scan enable repaired after the tree, second post-route repair round on global routes
+     - ``make signoff`` from an empty build folder, its sign-off step run again in the next session: routed with no violation, finished, both revisions through ``signoff run`` (base FAIL on DRC, both OPEN on slack, clocks and electrical) and the own checks (clock tree open)
      - -181.1 ps, TNS -20.6 ns (global route); -219.0 ps (extracted, before repair); -96.1 ps (global routes after the second repair round); -131.2 ps, TNS -11.3 ns (final, extracted)
      -
      - -0.8 ps (global route); -10.1 ps (extracted, before repair); -2.6 ps (final, extracted)
@@ -146,6 +146,15 @@ each run that changed the flow.
      - 60,597 after the first pass, 0 at the end; 62,205 and 0 in the route after the repair
      - see run14.rst
      - run14.rst
+   * - 15, commit 9207065: reset register copies, clock leaves stepped up at 50 ps, repair margins on global routes, scan enable freed in the late repairs, trunks three times wide
+     - ``make signoff`` from an empty build folder: base finished, the ECO stage and sign-off step cut by the session's end; base ``signoff run`` by hand
+     - +87.1 ps (placement); -74.0 ps (global route); -110.3 ps (extracted, before repair); -235.0 ps (global routes after the second repair round); -289.1 ps, TNS -14.5 ns (final, extracted)
+     -
+     - -6.9 ps (global route); -21.6 ps (extracted, before repair); -4.4 ps (final, extracted)
+     - 74 at placement, 4 after the global-route repair
+     - 60,009 after the first pass, 0 at the end
+     - 33,162 (56%) final
+     - run15.rst
 
 Run 5's clock tree probe (stock tree with LVT buffers and the macro clock
 pins hung on the register tree afterwards) read 404.7 to 577.8 ps of

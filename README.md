@@ -86,30 +86,40 @@ needs, so CHANNELS stays at 5.
 
 ### What is open
 
-Each miss has had three attempts (runs 12, 13 and 14) unless it says
-otherwise.
+Each miss has had at least three attempts (runs 12, 13 and 14, and run 15
+after the release) unless it says otherwise. Run 15 (`runs/run15.rst`) is
+the flow of the commits after the release; it reached a finished base
+database, and its ECO stage and sign-off had not ended when this was
+written.
 
-- Setup: -410.2 ps in run 13 came from the transmit staging queue, whose
+- Setup: run 13's -410.2 ps came from the transmit staging queue, whose
   flops the placer left in the receive channels; run 14 keeps them beside
-  their macros. The worst path is now the receive delineator's retimed reset
-  to the enables of its coarse clock gate's copies. The gate was copied into
-  groups over the whole south strip, so the one enable net reaches across
-  it, and each copy is clocked 63 ps before the registers. Copying the reset
-  register per group of gate copies, or leaving that gate uncopied, is the
-  next step.
-- Slew: the repairs at global route and after the route run in functional
-  mode, where `scan_en` is held at 0, so they leave the scan enable's routed
-  nets alone (374 SE pins in the flow's report). The flow now frees the test
-  controls for those repairs too (after the release, not run). The other pins
-  lie at the ends of long nets that the last repair round estimated from
-  placement.
-- Clock tree, clock slew and port skew: the tree of runs 13 and 14 meets its
-  placed targets and misses on extracted parasitics, because its latest
-  branches run sideways over the macro row. Runs 13 and 14 use the same tree
-  method, so this miss has had two different attempts (run 12's stock tree
-  and run 13's). Feeding the registers inside the row from the strips above
-  and below it, one pin channel at a time, is the next step
-  (`runs/clock_tree.rst`).
+  their macros (-131.2 ps). Run 14's worst path was then the receive
+  delineator's retimed reset, whose 655 loads spread over the south strip.
+  Run 15 copies each widely read reset register per group of its loads, and
+  no reset path fails any more (-74.0 ps at global route against -181.1 ps,
+  -110.3 ps extracted before the post-route repair against -219.0 ps). But
+  its post-route repair made the route worse (-289.1 ps final, 123 of 132
+  failing endpoints at the transmit write register): the path runs from the
+  transmit buffer's head pointer through a BUFx2 select driver of 62 fF that
+  no repair resized, and its launch register is clocked 81 ps after the
+  write register. Sizing that select tree (or copying the head pointer as
+  the resets are copied) and taking the staging entries' clock skew out are
+  the next steps.
+- Slew: the repairs at global route and after the route ran in functional
+  mode in run 14, so they left the scan enable's routed nets alone (374 SE
+  pins). Run 15 frees the test controls there, and 148 SE pins are still
+  over the limit, on wire buffers whose nets span up to 97 um; why
+  `repair_design` leaves them was not found.
+- Clock tree, clock slew: the tree of runs 13 and 14 meets its placed
+  targets and misses on extracted parasitics (run 14: 432.1 ps insertion
+  and 166.1 ps skew at SS, latest at the staging queue's entries; 370
+  clock pins over 60 ps at TT). Run 15 steps the leaf drivers up earlier.
+  Feeding the registers inside the macro row from the strips above and
+  below it is the next step (`runs/clock_tree.rst`).
+- DRC: the double-width clock trunk broke M4.W.3 in run 14 (two markers);
+  run 15 draws the trunks at three times the width. That miss has had one
+  attempt.
 
 ## ECO revision
 
