@@ -40,11 +40,11 @@ Sign-off figures are from `signoff run` in that run, own checks from
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -131.2 ps on 211 of 56,742 endpoints (TNS -11.4 ns), `u_rx_delineator.rst_n_q` to the enables of its coarse clock gate's copies (open; run 13: -410.2 ps on 544) | `signoff run` |
+| setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -131.2 ps on 211 of 56,742 endpoints (TNS -11.4 ns), `u_rx_delineator.rst_n_q` to the enables of its coarse clock gate's copies (open; run 13: -410.2 ps on 544; run 15: -289.1 ps on 131, at the transmit staging select) | `signoff run` |
 | hold at FF, 8 ps uncertainty | no negative slack | -4.2 ps on 3 endpoints, `u_transcoder.body_data` to the staging queue (open; run 13: -37.2 ps on 188) | `signoff run` |
 | client throughput, five clients | at least 206.0 Gb/s | 206.21 Gb/s (bench 16 of 16) | `signoff run` (bench) |
-| clock insertion delay | at most 350 ps at SS | 432.1 ps at SS, at `u_tx_buffer.g_entry[0].data[257]` (open; run 13: 393.8 ps) | `make clock-report` |
-| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 166.1 ps at SS, 144.9 ps at TT, 142.5 ps at FF; the macro pins lie within the window (open; run 13: 138.8, 122.7 and 116.7 ps) | `make clock-report` |
+| clock insertion delay | at most 350 ps at SS | 432.1 ps at SS, at `u_tx_buffer.g_entry[0].data[257]` (open; run 13: 393.8 ps; run 15, after the release: 375.7 ps) | `make clock-report` |
+| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 166.1 ps at SS, 144.9 ps at TT, 142.5 ps at FF; the macro pins lie within the window (open; run 13: 138.8, 122.7 and 116.7 ps; run 15: 116.1, 108.1 and 106.7 ps) | `make clock-report` |
 | SLVT share | at most 32% of cells | 14.63% of logic cells (19,067 of 130,315) | `make slvt-share` |
 | outline | 1.6:1 from 52% starting utilization | 1.6000:1, 52.02%, die 313.200 x 195.750 um as `signoff/outline.toml` | `make outline-check` |
 | scan | 16 chains, 0 to 14 within 5% | 16 chains, 1,806 or 1,807 flops in chains 0 to 14, 87 in chain 15; a pattern shifts through all 27,179 flops | `make scan-sim` |
@@ -52,11 +52,11 @@ Sign-off figures are from `signoff run` in that run, own checks from
 | size | about 50,000 placed instances (estimate) | 118,255 cells at synthesis; size passes | `signoff run` (size) |
 | global-route overflow at the 0.25 derate | none | 2 after the global-route repair (run 13: 39); 6 in the post-route repair's global route | flow reports |
 | detailed routing | no violation | none, in the route and in the route from scratch after the repair | flow reports |
-| DRC | no violation beyond a stock block's | 2 markers of M4.W.3 on the north clock trunk, whose double-width wire breaks the rule on M4 (open) | `signoff run` (drc) |
+| DRC | no violation beyond a stock block's | 2 markers of M4.W.3 on the north clock trunk, whose double-width wire breaks the rule on M4 (open; run 15, with trunks three times wide: no M4.W.3, 1 marker of V1.S.2) | `signoff run` (drc) |
 | LVS | every pin on its net | passes | `signoff run` (lvs) |
 | routing | no open, no short, the technology LEF's rules | passes (1.735 m of wire) | `signoff run` (routing) |
 | static IR drop | at most 2% per rail | passes in both revisions | `signoff run` (ir) |
-| slew and capacitance | Liberty's and the SDC's limits | 1,046 pins over the slew limit at SS (532 at TT, 573 at FF), worst the scan-enable pins of the receive counter bank's copied clock gates at 703 ps (open; run 13: 2,747 at up to 9.4 ns); capacitance passes | `signoff run` (electrical) |
+| slew and capacitance | Liberty's and the SDC's limits | 1,046 pins over the slew limit at SS (532 at TT, 573 at FF), worst the scan-enable pins of the receive counter bank's copied clock gates at 703 ps (open; run 13: 2,747 at up to 9.4 ns; run 15: 243 pins, worst a scan-enable pin at 739 ps); capacitance passes | `signoff run` (electrical) |
 | match to the RTL | as the sign-off limits give | passes; 182 of 84,874 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
 | clock slew at TT, port skew | at most 60 ps, 50 ps | 370 clock pins over the slew limit at TT, worst 132.0 ps at `u_tx_buffer.g_entry[3].data[384]` (open; run 13: 129 pins, 134.3 ps); port skew now passes | `signoff run` (clocks) |
 | equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power, SDC, constrained ports, exceptions, faults, goals | as the sign-off limits give | all pass; power 142.09 mW at TT over `test=workload` (an estimate: the SRAMs have no power view) | `signoff run` |
@@ -88,9 +88,9 @@ needs, so CHANNELS stays at 5.
 
 Each miss has had at least three attempts (runs 12, 13 and 14, and run 15
 after the release) unless it says otherwise. Run 15 (`runs/run15.rst`) is
-the flow of the commits after the release; it reached a finished base
-database, and its ECO stage and sign-off had not ended when this was
-written.
+the flow of the commits after the release; every stage of both revisions
+ran, its `make signoff` was stopped at the sign-off step for lack of
+time, and `signoff run` was run by hand on its base only.
 
 - Setup: run 13's -410.2 ps came from the transmit staging queue, whose
   flops the placer left in the receive channels; run 14 keeps them beside
@@ -108,18 +108,21 @@ written.
   the next steps.
 - Slew: the repairs at global route and after the route ran in functional
   mode in run 14, so they left the scan enable's routed nets alone (374 SE
-  pins). Run 15 frees the test controls there, and 148 SE pins are still
-  over the limit, on wire buffers whose nets span up to 97 um; why
+  pins). Run 15 frees the test controls there: its sign-off finds 243 pins
+  over the limit at SS (against 1,046), and the worst are still SE pins
+  (739 ps), on wire buffers whose nets span up to 97 um; why
   `repair_design` leaves them was not found.
 - Clock tree, clock slew: the tree of runs 13 and 14 meets its placed
   targets and misses on extracted parasitics (run 14: 432.1 ps insertion
   and 166.1 ps skew at SS, latest at the staging queue's entries; 370
-  clock pins over 60 ps at TT). Run 15 steps the leaf drivers up earlier.
-  Feeding the registers inside the macro row from the strips above and
+  clock pins over 60 ps at TT). Run 15 steps the leaf drivers up earlier
+  and reads 375.7 ps and 116.1 ps of skew at SS (106.7 to 116.1 ps over the
+  three corners). Feeding the registers inside the macro row from the strips above and
   below it is the next step (`runs/clock_tree.rst`).
 - DRC: the double-width clock trunk broke M4.W.3 in run 14 (two markers);
-  run 15 draws the trunks at three times the width. That miss has had one
-  attempt.
+  run 15 draws the trunks at three times the width and has no M4.W.3
+  marker, but one V1.S.2 marker (V1 corner spacing) at (216.32, 157.31) um,
+  not yet traced to its net. That miss has had two attempts.
 
 ## ECO revision
 
