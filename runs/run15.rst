@@ -97,11 +97,45 @@ on nets such as ``net4604``, a BUFx24 wire buffer with 22 loads over
 97 x 41 um. Freeing the test controls around ``repair_design`` did not make
 it buffer these nets; the cause was not found.
 
-Not run to the end
-------------------
+ECO revision
+------------
 
-The ECO stage, its views and the sign-off step of ``make signoff`` were
-still running when the session's landing time came, so run 15 has no
-record. ``signoff run signoff/yarra_tcm.toml -j 4`` was also started by
-hand on run 15's base with its own output folder; its results are below
-where they ended.
+The ECO stage ran on run 15's final database as on run 14's: 162 cells
+added (120 beside their connections, 42 in the ECO room), none moved, 27
+removed, 313 nets changed, every signal net routed again (2,355 s, peak
+27.5 GB); its final report reads -289.2 ps of setup and -4.3 ps of hold,
+the base's. Its GDS, views and synthesis (317 s) followed.
+
+Sign-off
+--------
+
+``make signoff`` reached its sign-off step at 19:54, with every stage of
+both revisions finished, and was stopped there: the session's landing time
+left no room for the two sign-off runs of about two hours. From 19:10,
+``signoff run signoff/yarra_tcm.toml -j 4`` had been run by hand in the same
+clone on the base, with its own output folder and no ``--record``:
+
+.. code-block:: text
+
+   PASS  size, structure, design, bench, crossings, coverage, placement, grid, equiv (814 s), rtl (1913 s)
+   PASS  macros, ir, mutants, parasitics, corners, exceptions, constrained, sdc, routing (6456 s), goals, faults
+   OPEN  drc          fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances' at (216.32, 157.31)
+                      (no M4.W.3 marker; the deck ran on 128 of the die's 640 windows)
+   OPEN  electrical   fail slew/func/SS: 243 pins over (210 at TT, 223 at FF); worst u_rx_buffer.u_capture_gate.u_icg_clone30/SE 0.7391 ns
+   OPEN  slack        fail setup/func/SS: -0.28907 ns, u_tx_buffer.head[0] to u_tx_buffer.ram_wdata[181]; 131 of 56862 endpoints miss, by 14.45 ns in all
+                      fail setup/func/TT: -0.012855 ns, the same path, 1 endpoint
+                      fail hold/func/FF: -0.003491 ns, u_tx_buffer.g_entry[6].data[454] to u_tx_buffer.ram_wdata[454]; 5 endpoints
+   OPEN  clocks       fail slew/func/TT: 124.79 ps (at most 60), u_rx_counters.low_sum[16]/CLK; 61 of 27244 pins over
+   FAIL  record       the figures differ from runs/signoff.csv of that commit (run 13's record): expected, as the run was not recorded
+   figures: cell_area_um2=21571 wire_length_um=1.7022e+06 power_mw=143.39 setup_slack_ns=-0.28907 hold_slack_ns=-0.003491
+
+``make clock-report`` on the same database: insertion 375.7 ps at SS (run
+14: 432.1 ps), skew 116.1, 108.1 and 106.7 ps at SS, TT and FF (run 14:
+166.1, 144.9 and 142.5 ps), the latest sink ``u_transcoder.body_data[86]``.
+The equivalence and RTL checks pass with the 61 reset copies. The other own
+checks and the ECO revision's sign-off were not run on run 15.
+
+Run 15 therefore improves the clock tree (still over its limits), the
+clock slew at TT (61 pins against 370), the slew count (243 against 1,046)
+and the DRC (no M4.W.3), and is worse than run 14 on setup (-289.1 against
+-131.2 ps). Run 14 stays the release.

@@ -58,7 +58,7 @@ Sign-off figures are from `signoff run` in that run, own checks from
 | static IR drop | at most 2% per rail | passes in both revisions | `signoff run` (ir) |
 | slew and capacitance | Liberty's and the SDC's limits | 1,046 pins over the slew limit at SS (532 at TT, 573 at FF), worst the scan-enable pins of the receive counter bank's copied clock gates at 703 ps (open; run 13: 2,747 at up to 9.4 ns; run 15: 243 pins, worst a scan-enable pin at 739 ps); capacitance passes | `signoff run` (electrical) |
 | match to the RTL | as the sign-off limits give | passes; 182 of 84,874 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
-| clock slew at TT, port skew | at most 60 ps, 50 ps | 370 clock pins over the slew limit at TT, worst 132.0 ps at `u_tx_buffer.g_entry[3].data[384]` (open; run 13: 129 pins, 134.3 ps); port skew now passes | `signoff run` (clocks) |
+| clock slew at TT, port skew | at most 60 ps, 50 ps | 370 clock pins over the slew limit at TT, worst 132.0 ps at `u_tx_buffer.g_entry[3].data[384]` (open; run 13: 129 pins, 134.3 ps); run 15: 61 pins, 124.8 ps; port skew now passes | `signoff run` (clocks) |
 | equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power, SDC, constrained ports, exceptions, faults, goals | as the sign-off limits give | all pass; power 142.09 mW at TT over `test=workload` (an estimate: the SRAMs have no power view) | `signoff run` |
 | coverage | 90% of lines and branches | passes | `signoff run` (coverage) |
 | mutants | 85% of 30, 70% of 20 in control logic | passes; survivors 15, 29, 103 and 107 (below) | `signoff run` (mutants) |
