@@ -126,7 +126,7 @@ clone on the base, with its own output folder and no ``--record``:
                       fail setup/func/TT: -0.012855 ns, the same path, 1 endpoint
                       fail hold/func/FF: -0.003491 ns, u_tx_buffer.g_entry[6].data[454] to u_tx_buffer.ram_wdata[454]; 5 endpoints
    OPEN  clocks       fail slew/func/TT: 124.79 ps (at most 60), u_rx_counters.low_sum[16]/CLK; 61 of 27244 pins over
-   FAIL  record       the figures differ from runs/signoff.csv of that commit (run 13's record): expected, as the run was not recorded
+   FAIL  record       the figures differ from runs/signoff.csv of that commit (run 12's record): expected, as the run was not recorded
    figures: cell_area_um2=21571 wire_length_um=1.7022e+06 power_mw=143.39 setup_slack_ns=-0.28907 hold_slack_ns=-0.003491
 
 ``make clock-report`` on the same database: insertion 375.7 ps at SS (run
