@@ -182,7 +182,7 @@ and reruns only when the content of its inputs changes.
 | `synth` | `flow/synth.tcl` | `1_synth.v`, LVT and SLVT cells |
 | `floorplan` | `flow/floorplan.tcl` | die from the netlist at 52% and 1.6:1, macro row, pins, taps |
 | `pdn` | `flow/pdn.tcl` | power grid up to M9 |
-| `place` | `flow/place.tcl`, `flow/place_staging.tcl`, `flow/scan.tcl` | scan flops, the line port's copy of the ready register, routability-driven global placement with cell padding, the transmit staging queue moved beside its macros, 16 chains stitched by location, repair, legalization |
+| `place` | `flow/place.tcl`, `flow/place_staging.tcl`, `flow/place_resets.tcl`, `flow/scan.tcl` | scan flops, the line port's copy of the ready register, routability-driven global placement with cell padding, the transmit staging queue moved beside its macros, copies of each retimed reset register read by more than 128 cells (one per group of 48 loads), 16 chains stitched by location, repair, legalization |
 | `cts` | `flow/cts.tcl`, `flow/cts_repair.tcl`, `flow/scan_reorder.tcl` | clock tree with SLVT buffers, SRAM clocks hung on the register tree, constraints read again, scan chains cut again by clock leaf, setup and hold repair at SS and FF |
 | `global_route` | `flow/route.tcl` | global route, slew, setup and hold repair on its parasitics, incremental global route |
 | `route` | `flow/detail_route.tcl` | detailed route |
@@ -207,7 +207,14 @@ clock tree and repair 455 s, global route and repair 714 s, detailed route
 and the route from scratch 4,351 s (peak 29.9 GB), finishing, GDS and views
 about 550 s, the ECO's synthesis 470 s and the ECO itself 3,120 s (peak
 27.5 GB): about 3 hours 50 minutes to the sign-off step
-(`runs/run14.rst`). The sign-off step is timed there too.
+(`runs/run14.rst`). Its sign-off step took 2 hours 6 minutes for the two
+revisions side by side (routing, the last check, at 7,579 s), and the own
+checks with their faults about 20 minutes more. Run 15, on the flow after
+the release, took synthesis 218 s, placement 660 s, clock tree and repair
+407 s, global route 815 s, detailed route 3,809 s (peak 23.8 GB, beside
+run 14's sign-off for its first hour), post-route repair 2,524 s (peak
+29.8 GB), finishing, GDS and views 415 s, the ECO 2,355 s and its synthesis
+317 s (`runs/run15.rst`).
 
 ## Sign-off
 
