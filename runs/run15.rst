@@ -119,7 +119,7 @@ clone on the base, with its own output folder and no ``--record``:
 
    PASS  size, structure, design, bench, crossings, coverage, placement, grid, equiv (814 s), rtl (1913 s)
    PASS  macros, ir, mutants, parasitics, corners, exceptions, constrained, sdc, routing (6456 s), goals, faults
-   OPEN  drc          fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances' at (216.32, 157.31)
+   OPEN  drc          fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances' at (216.32, 157.31), at a V1 of clknet_delay4149 in the DEF
                       (no M4.W.3 marker; the deck ran on 128 of the die's 640 windows)
    OPEN  electrical   fail slew/func/SS: 243 pins over (210 at TT, 223 at FF); worst u_rx_buffer.u_capture_gate.u_icg_clone30/SE 0.7391 ns
    OPEN  slack        fail setup/func/SS: -0.28907 ns, u_tx_buffer.head[0] to u_tx_buffer.ram_wdata[181]; 131 of 56862 endpoints miss, by 14.45 ns in all

@@ -122,7 +122,8 @@ time, and `signoff run` was run by hand on its base only.
 - DRC: the double-width clock trunk broke M4.W.3 in run 14 (two markers);
   run 15 draws the trunks at three times the width and has no M4.W.3
   marker, but one V1.S.2 marker (V1 corner spacing) at (216.32, 157.31) um,
-  not yet traced to its net. That miss has had two attempts.
+  where the DEF puts a V1 of `clknet_delay4149`, a clock delay buffer's
+  net; why the router left it was not found. That miss has had two attempts.
 
 ## ECO revision
 
