@@ -41,7 +41,7 @@ Sign-off figures are from `signoff run` in that run, own checks from
 | target | specification | measured | run |
 |---|---|---|---|
 | setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -131.2 ps on 211 of 56,742 endpoints (TNS -11.4 ns), `u_rx_delineator.rst_n_q` to the enables of its coarse clock gate's copies (open; run 13: -410.2 ps on 544; run 15: -289.1 ps on 131, at the transmit staging select) | `signoff run` |
-| hold at FF, 8 ps uncertainty | no negative slack | -4.2 ps on 3 endpoints, `u_transcoder.body_data` to the staging queue (open; run 13: -37.2 ps on 188) | `signoff run` |
+| hold at FF, 8 ps uncertainty | no negative slack | -4.2 ps on 3 endpoints, `u_transcoder.body_data` to the staging queue (open; run 13: -37.2 ps on 188; run 15: -3.5 ps on 5) | `signoff run` |
 | client throughput, five clients | at least 206.0 Gb/s | 206.21 Gb/s (bench 16 of 16) | `signoff run` (bench) |
 | clock insertion delay | at most 350 ps at SS | 432.1 ps at SS, at `u_tx_buffer.g_entry[0].data[257]` (open; run 13: 393.8 ps; run 15, after the release: 375.7 ps) | `make clock-report` |
 | clock skew, all sinks with the 10 macro clock pins | within 80 ps | 166.1 ps at SS, 144.9 ps at TT, 142.5 ps at FF; the macro pins lie within the window (open; run 13: 138.8, 122.7 and 116.7 ps; run 15: 116.1, 108.1 and 106.7 ps) | `make clock-report` |
@@ -117,8 +117,9 @@ time, and `signoff run` was run by hand on its base only.
   and 166.1 ps skew at SS, latest at the staging queue's entries; 370
   clock pins over 60 ps at TT). Run 15 steps the leaf drivers up earlier
   and reads 375.7 ps and 116.1 ps of skew at SS (106.7 to 116.1 ps over the
-  three corners). Feeding the registers inside the macro row from the strips above and
-  below it is the next step (`runs/clock_tree.rst`).
+  three corners), with 61 clock pins over 60 ps at TT. Feeding the
+  registers inside the macro row from the strips above and below it is the
+  next step (`runs/clock_tree.rst`).
 - DRC: the double-width clock trunk broke M4.W.3 in run 14 (two markers);
   run 15 draws the trunks at three times the width and has no M4.W.3
   marker, but one V1.S.2 marker (V1 corner spacing) at (216.32, 157.31) um,
