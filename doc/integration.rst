@@ -119,17 +119,17 @@ Power
 The block's supply pins are its M9 straps, 1.6 um wide on a 21.6 um pitch,
 VDD and VSS alternating, over the whole die. Connect them from the chip's
 grid with vias on every strap that your top-level M9 or above crosses. The
-block draws about 138 mW at the typical corner on its workload (the
-sign-off's figure on the base's run 12, SRAMs included with 6 mW for each
-256x128 and 1 mW for each 32x46 macro on top of their Liberty power).
+block draws about 142 mW at the typical corner on its workload (142.09 mW,
+the sign-off's figure on release 1.0, run 14; SRAMs included with 6 mW for
+each 256x128 and 1 mW for each 32x46 macro on top of their Liberty power).
 
 The static IR drop inside the block must stay within 2% of the supply per
 rail at the typical corner, measured from the M9 straps. The chip's grid
 above the straps has its own share of the drop, so budget the total at the
 chip level from both. The first routed layout dropped 2.66% on VDD at the
 transmit counter macro, and the grid over both counter macros was
-strengthened since (Yarra-TCM specification, Floorplan and clocking). The
-figure of the current layout stands in the README.
+strengthened since (Yarra-TCM specification, Floorplan and clocking).
+Release 1.0 (run 14) passes the 2% limit on both rails in both revisions.
 
 Clocks
 ------
@@ -158,8 +158,33 @@ balance against the PCS and the framer. Its limit is 350 ps at SS, with 80 ps
 of skew over all registers and the ten SRAM clock pins. Take the figures for
 balancing from the timing model of each corner (``yarra_tcm_ss.lib``,
 ``yarra_tcm_ff.lib``) or from ``make clock-report`` on the final database,
-which gives the earliest, latest and mean arrival at SS, TT and FF. The
-current figures stand in the README with the run that made them.
+which gives the earliest, latest and mean arrival at SS, TT and FF. On
+release 1.0 (run 14, extracted) the ``core_clk`` registers read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest
+     - mean
+     - latest
+   * - SS
+     - 266.0 ps
+     - 306.3 ps
+     - 432.1 ps
+   * - TT
+     - 215.3 ps
+     - 246.9 ps
+     - 360.2 ps
+   * - FF
+     - 188.0 ps
+     - 216.5 ps
+     - 330.5 ps
+
+The latest sinks miss the 350 ps and 80 ps limits (the block is not signed
+off; the README lists the miss), so balance against the mean and allow for
+the spread. The ten SRAM clock pins lie within the window at every
+corner.
 
 Port timing
 -----------
@@ -219,7 +244,7 @@ stages). There are 16 chains, each from ``scan_in[n]`` to ``scan_out[n]``.
      - length
    * - 0 to 14
      - ``core_clk``
-     - within 5% of each other (1,805 or 1,806 flops in run 13)
+     - within 5% of each other (1,806 or 1,807 flops in run 14)
    * - 15
      - ``apb_clk``
      - the APB slave's flops only
