@@ -21,7 +21,7 @@ TIMED = /usr/bin/time -f "$(1) %e s, %M kB" -a -o $(REPORTS)/runtime.rpt
 
 FLOW_SCRIPTS := flow/settings.tcl flow/kit.tcl constraints/func.sdc constraints/common.sdc
 
-.PHONY: model-check synth floorplan pdn place cts global_route route route_repair finish gds views signoff own-checks own-check-faults picture picture-final cts_probe lint ci check-floorplan check-floorplan-fault clean FORCE
+.PHONY: model-check synth floorplan pdn place cts global_route route route_repair route_check finish gds views signoff own-checks own-check-faults picture picture-final cts_probe lint ci check-floorplan check-floorplan-fault clean FORCE
 
 # Stage inputs. A stage reruns when the content of its inputs changes, not
 # their dates, so a fresh checkout beside a kept build folder rebuilds nothing
@@ -34,7 +34,8 @@ CORNER_SCRIPTS := flow/settings.tcl flow/kit_corners.tcl constraints/func.sdc co
 CTS_INPUTS := flow/cts.tcl flow/cts_repair.tcl flow/cts_settings.tcl flow/kit.tcl $(CORNER_SCRIPTS)
 GLOBAL_ROUTE_INPUTS := flow/route.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 ROUTE_INPUTS := flow/detail_route.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
-ROUTE_REPAIR_INPUTS := flow/route_repair.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
+ROUTE_REPAIR_INPUTS := flow/route_repair.tcl flow/route_fix.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
+ROUTE_CHECK_INPUTS := flow/route_check.tcl flow/route_fix.tcl flow/route_settings.tcl flow/settings.tcl
 FINISH_INPUTS := flow/finish.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 GDS_INPUTS := flow/stream.py
 
@@ -103,11 +104,17 @@ route_repair: $(BUILD)/5_3_route_repair.odb
 $(BUILD)/5_3_route_repair.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/route_repair.md5
 	$(call TIMED,route_repair) env $(STAGE_ENV) $(ROUTE_ENV) $(OPENROAD) flow/route_repair.tcl | tee $(LOGS)/5_3_route_repair.log
 
+# The router's checker on the repaired route, and a reroute of nets that it
+# finds against a supply net
+route_check: $(BUILD)/5_4_route_check.odb
+$(BUILD)/5_4_route_check.odb: $(BUILD)/5_3_route_repair.odb $(BUILD)/stamps/route_check.md5
+	$(call TIMED,route_check) env $(STAGE_ENV) $(ROUTE_ENV) $(OPENROAD) flow/route_check.tcl | tee $(LOGS)/5_4_route_check.log
+
 # Fill, final database, DEF, netlist and SPEF
 # ROUTE_REPAIR=no finishes the detailed-route database without the repair
 # stage; the final timing report then says so in its first line.
 ROUTE_REPAIR ?= yes
-FINISH_DB := $(if $(filter no,$(ROUTE_REPAIR)),$(BUILD)/5_route.odb,$(BUILD)/5_3_route_repair.odb)
+FINISH_DB := $(if $(filter no,$(ROUTE_REPAIR)),$(BUILD)/5_route.odb,$(BUILD)/5_4_route_check.odb)
 finish: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(FINISH_DB) $(BUILD)/stamps/finish.md5
 	$(call TIMED,finish) env $(STAGE_ENV) FINISH_DB=$(FINISH_DB) $(OPENROAD) flow/finish.tcl | tee $(LOGS)/6_final.log
@@ -223,7 +230,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 ECO_STAGE_ENV := OUT_DIR=$(ECO_BUILD) REPORT_DIR=$(ECO_REPORTS)
 ECO_TIMED = /usr/bin/time -f "$(1) %e s, %M kB" -a -o $(ECO_REPORTS)/runtime.rpt
 ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) $(RTL_FILES) eco/rtl.patch flow/synth.tcl flow/eco_synth.tcl
-ECO_INPUTS := flow/eco.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
+ECO_INPUTS := flow/eco.tcl flow/route_fix.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 
 .PHONY: eco-synth eco eco-gds eco-views eco-frozen eco-frozen-fault
 

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/route_settings.tcl
+source flow/route_fix.tcl
 set out $::env(OUT_DIR)
 set reports $::env(REPORT_DIR)
 set base_db $::env(BASE_DB)
@@ -565,30 +566,18 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $rerouted signal nets dropped; routing every signal net"
 # The router can stop on a pin of an untouched net beside a new cell that
-# has no access point left (DRT-1231, in run 13's first ECO). That net's
+# has no access point left (DRT-1231, in run 13's first ECO); that net's
 # wires are dropped as well and the route is run again.
-set route_log $reports/eco_detail_route.log
-for {set attempt 1} {1} {incr attempt} {
-    set route_command [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1]
-    if {![catch {tee -file $route_log $route_command} message]} {
-        break
-    }
-    set handle [open $route_log]
-    set text [read $handle]
-    close $handle
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-        error "eco: detailed route failed: $message"
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: no net on $pin_name after DRT-1231"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: $pin_name had no access point; rerouting [$net getName] as well (attempt [expr {$attempt + 1}])"
-}
+set keepouts [v1_keepouts_add $block]
+detailed_route_retry $block $reports/eco_detail_route.log \
+    [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1]
+v1_keepouts_remove $keepouts
+# The router's checker over the die, reported only: a reroute among kept
+# wires can stop on pins without access points (see flow/route_fix.tcl),
+# and the ECO writes its final database in this session
+set markers [route_check $block $reports/eco_route_check.rpt eco_check]
+set supply_nets [supply_marker_nets $block $markers]
+puts "eco: the router's checker finds [llength $markers] markers, [llength $supply_nets] signal nets against a supply net"
 check_antennas -report_file $reports/eco_antenna.rpt
 
 # Fill every row gap

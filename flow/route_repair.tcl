@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/route_settings.tcl
+source flow/route_fix.tcl
 set out $::env(OUT_DIR)
 set reports $::env(REPORT_DIR)
 # Setup margin of the repair (ps): the repair times the nets that it makes
@@ -274,7 +275,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
 
     # Route the changed nets in detail
     set_thread_count $route_threads
+    set keepouts [v1_keepouts_add $block]
     detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+    v1_keepouts_remove $keepouts
 } else {
     puts "route_repair: nothing to repair"
 }
