@@ -1,5 +1,19 @@
-# Route check: the router's checker on the repaired route, and a reroute of
-# the signal nets that it finds against a supply net (flow/route_fix.tcl)
+# Route check: the router's checker on the repaired route, reported
+#
+# Run 16's repaired route held one M4 end-of-line violation against a VDD
+# via stack that the router had not counted, and run 17's holds it again
+# (_014129_ at 153.904, 159.591 um). This stage runs the router's checker
+# over the die and names each signal net that a marker finds against a
+# supply net (flow/route_fix.tcl), so that the miss is seen before
+# sign-off. It reroutes nothing: run 17's first pass of this stage
+# rerouted _014129_ among the kept wires, and the router stopped three
+# times on pins of untouched nets without access points (DRT-1231), had
+# those nets (two scan-enable nets and a data net) rerouted too, and ended
+# after its 64 passes with 41 violations, 14 of them shorts, mostly where
+# the 58-pin scan-enable net net3996 crossed the kept wires. The repaired
+# route is passed on unchanged. (The header of flow/route_fix.tcl, which
+# the post-route repair also reads, still says that this stage reroutes
+# those nets: that describes the first pass.)
 
 source flow/settings.tcl
 source flow/route_settings.tcl
@@ -11,47 +25,12 @@ set target_db $out/5_4_route_check.odb
 
 read_db $source_db
 set block [ord::get_db_block]
-set_thread_count $route_threads
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
-set report [open $reports/route_check.rpt w]
-
-# Check the repaired route
 set markers [route_check $block $reports/route_check_1.rpt route_check_1]
 set nets [supply_marker_nets $block $markers]
-puts $report "route_check: the router's checker finds [llength $markers] markers on [file tail $source_db], [llength $nets] signal nets against a supply net: [lmap net $nets {$net getName}]"
-if {[llength $nets] == 0} {
-    close $report
-    file copy -force $source_db $target_db
-    puts "route_check: nothing to reroute; [file tail $source_db] kept"
-    exit
-}
-
-# Reroute those nets among the kept wires
-# The route can stop on pins of untouched nets without access points
-# (DRT-1231; detailed_route_retry in flow/route_fix.tcl): on run 16's
-# repaired database the reroute of one net stopped three times and routed
-# at the fourth attempt, in 50 minutes beside another route. A reroute that
-# still fails leaves the repaired route as it was: the stage then copies
-# its input, says so in its report, and sign-off judges that route.
-foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
-}
-set keepouts [v1_keepouts_add $block]
-if {[catch {detailed_route_retry $block $reports/route_check_reroute.log \
-        [list detailed_route -output_drc $reports/route_check_reroute.rpt -verbose 1]} attempts]} {
-    puts $report "route_check: the reroute failed ($attempts); [file tail $source_db] is kept unchanged"
-    close $report
-    puts "route_check: the reroute failed ($attempts); keeping [file tail $source_db]"
-    file copy -force $source_db $target_db
-    exit
-}
-puts $report "route_check: rerouted at attempt $attempts"
-v1_keepouts_remove $keepouts
-
-# Check the rerouted database
-set markers [route_check $block $reports/route_check_2.rpt route_check_2]
-set left [supply_marker_nets $block $markers]
-puts $report "route_check: after the reroute the checker finds [llength $markers] markers, [llength $left] signal nets against a supply net: [lmap net $left {$net getName}]"
+set report [open $reports/route_check.rpt w]
+puts $report "route_check: the router's checker finds [llength $markers] markers on [file tail $source_db], [llength $nets] signal nets against a supply net: [lmap net $nets {$net getName}]; the route is passed on unchanged"
 close $report
-check_antennas -report_file $reports/route_check_antenna.rpt
+puts [exec cat $reports/route_check.rpt]
+# Written anew, not copied: a copy keeps the source's date, and make would
+# then take the finished database as newer than this one
 write_db $target_db
