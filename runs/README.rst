@@ -164,6 +164,15 @@ each run that changed the flow.
      - 61,243 after the first pass, 0 after the twentieth; the sign-off routing check finds 1 (M4 end-of-line keepout at a VDD via)
      - 21,519 (signoff figure)
      - run16.rst
+   * - 17, commits 7b624fc and 06ebf94: V1 keepouts in the final detailed routes, a route check stage that runs the router's checker (report only)
+     - run 16's build folder: the post-route repair and every stage after it, both revisions; ``signoff run --only`` on DRC and routing (base: DRC passes, routing open on the same VDD via; ECO: DRC and routing pass); the full ``make signoff`` has not run
+     - -178.5 ps (global routes after the first round); -69.0 ps (after the second round), both as run 16; -74.5 ps, TNS -0.25 ns (final, extracted, flow report)
+     -
+     - +2.0 ps (second round); -10.2 ps (final, extracted, flow report)
+     - 2 in the post-route repair's global route
+     - 61,251 after the first pass, 0 after the twentieth; the router's checker on the repaired database finds the one violation at a VDD via that sign-off reports
+     - as run 16 (the final netlists are the same)
+     - run17.rst
 
 Run 5's clock tree probe (stock tree with LVT buffers and the macro clock
 pins hung on the register tree afterwards) read 404.7 to 577.8 ps of
@@ -179,6 +188,9 @@ release run, made from an empty build folder on commits a342dbf to 9c2bc1c
 empty build folder on commit 9207065; run 16 continued run 15's build folder
 on commit 2fbc02e, which changed only the post-route repair's script, so
 make ran that stage and every stage after it (run16.rst).
+Run 17 continued run 16's build folder on commit 7b624fc (the post-route
+repair) and 06ebf94 (the route check, and every stage after it), which
+change only the scripts from the post-route repair on (run17.rst).
 Run 12 was rebuilt from an empty build folder on commit 3f81c3f with the
 same figures (routing.rst). The trials of the post-route repair stage on its routed
 database are recorded in route_repair.rst; no routed, repaired database exists yet.

@@ -10,7 +10,7 @@ time-shared datapath serves each direction, with four 256x128 SRAMs per
 direction and two 32x46 counter SRAMs. The block is implemented flat in ASAP7
 at 1.0 GHz.
 
-![Finished layout of run 16, the run of the commit handed over](runs/yarra_tcm_final.png)
+![Finished layout of run 17, the flow of the commit handed over](runs/yarra_tcm_final.png)
 
 ## Release run
 
@@ -27,28 +27,31 @@ open: setup, hold, slew and clock slew) and SIGNOFF OPEN for
 checks pass except the clock tree (open). Every miss is listed in
 `signoff/pending` with its best figure and cause.
 
-**The commit handed over carries run 16's flow.** Run 16 is
-`make signoff SIGNOFF_ARGS=--record` on commit 2fbc02e, which changed only
-the post-route repair's script after run 15 (`runs/run16.rst`). It ran in
-run 15's build folder, which had been started empty on commit 9207065:
-make found synthesis to the detailed route up to date by their inputs'
-checksums and ran the post-route repair, finishing, views, the ECO
-revision, both `signoff run` with `--record` (`runs/signoff.csv`) and the
-own checks. `signoff run` gives SIGNOFF FAIL for `yarra_tcm` (routing: one
-M4 end-of-line violation at a VDD via, new in this run; open: DRC, setup,
-hold, slew and clock slew) and SIGNOFF FAIL for `yarra_tcm_eco` (DRC: the
-base's V1.S.2 marker, which no pending row listed for the ECO revision
-when the run started; open: setup, hold, slew and clock slew). **The block
-is not signed off.** Its setup is the best of any run (-74.6 ps on 8
-endpoints against release 1.0's -131.2 ps on 211); its slew and clock-slew
-counts are higher than run 15's. Release 1.0 stays commit 9c2bc1c.
+**The commit handed over carries run 17's flow, whose `make signoff` has
+not run yet.** Run 17 (`runs/run17.rst`) built every stage of both
+revisions on it, in a copy of run 16's build folder (make found synthesis
+to the first detailed route up to date by their inputs' checksums), and
+judged the two checks that its changes aim at with
+`signoff run --only`: DRC now passes for both revisions (run 16: one
+V1.S.2 marker in each), routing passes for `yarra_tcm_eco`, and routing of
+`yarra_tcm` is still open on the one M4 end-of-line violation at a VDD via
+stack. The full `make signoff SIGNOFF_ARGS=--record` is the next
+step, on run 17's build folder, where make finds every stage up to date and
+runs only the sign-off step and the own checks. The last full sign-off record
+(`runs/signoff.csv`) is run 16's, `make signoff SIGNOFF_ARGS=--record` on
+commit 2fbc02e (`runs/run16.rst`): SIGNOFF FAIL for `yarra_tcm` (routing;
+open: DRC, setup, hold, slew and clock slew) and for `yarra_tcm_eco`
+(DRC; open: setup, hold, slew and clock slew). **The block is not signed
+off.** Release 1.0 stays commit 9c2bc1c.
 
 ## Targets and results
 
-Figures below come from run 16, the run of the commit handed over, unless
-they name another run (CHANNELS = 5).
-Sign-off figures are from `signoff run` in that run, own checks from
-`scripts/own_checks.sh` in the same run.
+Figures below come from run 16, the last full `make signoff`, unless they
+name another run (CHANNELS = 5). Sign-off figures are from `signoff run`
+in that run, own checks from `scripts/own_checks.sh` in the same run. Run
+17, whose flow is the commit handed over, gives the DRC and routing rows
+(`signoff run --only`) and the flow's own figures where the rows say so;
+its final flow timing equals run 16's to 0.1 ps (`runs/run17.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,10 +66,10 @@ Sign-off figures are from `signoff run` in that run, own checks from
 | four-state reset | no output unknown after reset | passes, 16 outputs known | `make reset-sim` |
 | size | about 50,000 placed instances (estimate) | 118,245 cells at synthesis; size passes | `signoff run` (size) |
 | global-route overflow at the 0.25 derate | none | 4 after the global-route repair (run 15's route stages, which run 16 kept; run 14: 2); 2 in the post-route repair's global route | flow reports |
-| detailed routing | no violation | none by the router's count, in the route and in the route from scratch after the repair (0 after its twentieth pass) | flow reports |
-| DRC | no violation beyond a stock block's | 1 marker of V1.S.2 (V1 corners 18.4 nm apart, at most 23) at (216.32, 157.31) um, the router's V1 beside an ICGx6p67DC's own off-grid V1, as in run 15 (open; run 14: 2 markers of M4.W.3 on the double-width trunk) | `signoff run` (drc) |
+| detailed routing | no violation | none by the router's count, in the route and in the route from scratch after the repair (0 after its twentieth pass; run 17 the same, with V1 keepouts) | flow reports |
+| DRC | no violation beyond a stock block's | passes in run 17 (`signoff run --only drc`), whose final routes keep the router's V1 cuts 23 nm from the cells' off-grid V1 cuts; a scan of its final DEF finds no V1 pair closer (run 16: 1 marker of V1.S.2 at (216.32, 157.31) um, 5 such pairs on the die; run 14: 2 markers of M4.W.3 on the double-width trunk) | run 17, `signoff run --only drc` |
 | LVS | every pin on its net | passes | `signoff run` (lvs) |
-| routing | no open, no short, the technology LEF's rules | fails: 1 M4 end-of-line keepout violation between VDD and `_014129_` at (153.904, 159.591) um, at a VDD via stack's M4 pad (new in run 16; runs 14 and 15 passed); 1.701 m of wire | `signoff run` (routing) |
+| routing | no open, no short, the technology LEF's rules | 1 M4 end-of-line keepout violation between VDD and `_014129_` at (153.904, 159.591) um, at a VDD via stack's M4 pad, in run 16 and again in run 17 (open; runs 14 and 15 passed); 1.701 m of wire | run 17, `signoff run --only routing` |
 | static IR drop | at most 2% per rail | passes in both revisions | `signoff run` (ir) |
 | slew and capacitance | Liberty's and the SDC's limits | 691 pins over the slew limit at SS (288 at TT, 307 at FF), worst the scan-enable pins of the receive buffer's copied capture gates at 663 ps; 1 pin over its capacitance limit, `hold10484/Y` at 25.65 fF (open; run 14: 1,046 pins, capacitance passed; run 15: 243 pins) | `signoff run` (electrical) |
 | match to the RTL | as the sign-off limits give | passes; 181 of 84,455 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
@@ -98,9 +101,11 @@ needs, so CHANNELS stays at 5.
 
 ### What is open
 
-Each miss has had at least three attempts (runs 12 to 16) unless it says
-otherwise. Run 16 (`runs/run16.rst`) is the `make signoff` of the commit
-handed over; the records of runs 14 and 15 give the earlier steps.
+Each miss has had at least three attempts (runs 12 to 17) unless it says
+otherwise. Run 16 (`runs/run16.rst`) is the last full `make signoff`; run
+17 (`runs/run17.rst`) built the flow of the commit handed over and judged
+DRC and routing alone; the records of runs 14 and 15 give the earlier
+steps.
 
 - Setup: run 13's -410.2 ps came from the transmit staging queue, whose
   flops the placer left in the receive channels; run 14 keeps them beside
@@ -115,15 +120,20 @@ handed over; the records of runs 14 and 15 give the earlier steps.
   endpoints (TNS -0.25 ns), still from `u_tx_buffer.head` through the
   staging select; the head pointer's clock arrives 29.5 ps after the
   write register's. Hold reads -7.7 ps at FF on 11 endpoints, at the staging
-  queue's late clock.
+  queue's late clock. A hold margin of 15 ps in the repair's second round
+  (run 17's first start) put 3,331 hold buffers on the die and left -204.3
+  ps on the global routes (run 16: -69.0 ps), so it was taken out again.
 - Slew: run 15's 20% slew margin gave 243 pins over the limit, run 16
   without it 691 (run 14: 1,046). The worst are the SE pins of copied
   clock gates (663 ps), on scan-enable nets whose strong drivers keep their
   own slew in range while the wire's resistance makes the pins' slew:
   `repair_design` does not count these (43 violations where the timer
   counts 257 on run 15's database), and a maximum wire length made it
-  split them in a probe (`runs/run16.rst`). Run 16 also has one pin over
-  its capacitance limit (`hold10484/Y`).
+  split them in a probe (`runs/run16.rst`). In the flow (run 17's first
+  start), a maximum wire length of 100 um in the repair's first slew
+  repair inserted 948 buffers and left the global routes at -346.4 ps
+  (run 16: -178.5 ps), so it was taken out again. Run 16 also has one pin
+  over its capacitance limit (`hold10484/Y`).
 - Clock tree, clock slew: the tree of runs 13 and 14 meets its placed
   targets and misses on extracted parasitics (run 14: 432.1 ps insertion
   and 166.1 ps skew at SS). Run 15 steps the leaf drivers up earlier
@@ -131,18 +141,26 @@ handed over; the records of runs 14 and 15 give the earlier steps.
   run 16 has the same tree, routed again (100 clock pins over, worst
   104.4 ps). Feeding the registers inside the macro row from the strips
   above and below it is the next step (`runs/clock_tree.rst`).
-- DRC: the double-width clock trunk broke M4.W.3 in run 14; the
-  three-times-wide trunks of runs 15 and 16 do not. Both have one V1.S.2
-  marker at (216.32, 157.31) um, between the router's V1 on the CLK pin of
-  an ICGx6p67DC and that cell's own V1, which lies off the track grid: the
-  deck asks 23 nm between V1 corners, the technology LEF gives the router
-  18 nm. The ECO revision, which routes every signal net again, has the
-  same marker. A V1 keepout for the router beside those cell cuts is
-  written but has not run, so this miss has had two attempts.
-- Routing: run 16's sign-off routing check finds one M4 end-of-line
-  keepout violation between VDD and `_014129_` at (153.904, 159.591) um,
-  at the M4 pad of a VDD via stack, which the router's own check did not
-  count. Runs 14 and 15 passed this check; no fix has been tried.
+- DRC: passes for the base in run 17. The double-width clock trunk broke
+  M4.W.3 in run 14, and the three-times-wide trunks of runs 15 and 16 do
+  not; runs 15 and 16 had one V1.S.2 marker, between the router's V1 on
+  the CLK pin of an ICGx6p67DC and that cell's own V1, which lies off the
+  track grid (the deck asks 23 nm between V1 corners, the technology LEF
+  gives the router 18 nm). Run 17's final routes keep V1 obstructions,
+  grown by the difference, over the 17,315 cell cuts that a cut on the
+  track grid could reach, and its final DEF has no V1 pair closer than
+  23 nm. The ECO revision, whose
+  route keeps the same obstructions, passes too (run 17, `signoff run
+  --only drc`); its final DEF has no such pair either.
+- Routing: runs 16 and 17 have one M4 end-of-line keepout violation
+  between VDD and `_014129_` at (153.904, 159.591) um, at the M4 pad of a
+  VDD via stack; the router's final pass did not count it, and its
+  checker, run again on the repaired database, finds it (run 17's route
+  check stage reports it). Runs 14 and 15 passed this check. One attempt:
+  run 17 rerouted the net among the kept wires, but the router stopped on
+  pins of untouched nets without access points (DRT-1231), took those nets
+  along and ended with 41 violations (14 shorts), so that route was
+  dropped and the stage now only reports.
 
 ## ECO revision
 
@@ -165,15 +183,15 @@ mapping of every module that the patch leaves unchanged.
 |---|---|---|
 | bench, coverage, mutants on the patched RTL | pass | run 16, `signoff run signoff/yarra_tcm_eco.toml` |
 | the ECO bench on the base RTL | fails in `test=errors` at the first corrected unit, as it must | `runs/eco_bench.rst` |
-| cells added and moved | at most 200: 162 added, 0 moved, 27 removed | run 16, `make eco` |
+| cells added and moved | at most 200: 162 added, 0 moved, 27 removed (run 17 the same) | run 16, `make eco` |
 | detailed route | none by the router's count after the route of every signal net (62,206 after the first pass, 0 after the nineteenth) | run 16, `make eco` |
 | equivalence with the resynthesized patched RTL | passes | run 16, `signoff run` (equiv) |
 | match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 16, `signoff run` (rtl, frozen) |
 | setup, hold, slew | -77.3 ps at SS on 13 endpoints, hold -6.3 ps at FF on 11, 670 slew pins at SS and one capacitance pin: the base's misses (open) | run 16, `signoff run` |
-| DRC | fails: the base's V1.S.2 marker at (216.32, 157.31) um, which the route of every signal net kept; no pending row listed it when the run started (run 14's revision passed) | run 16, `signoff run` (drc) |
+| DRC | passes (run 16: the base's V1.S.2 marker at (216.32, 157.31) um, which the route of every signal net kept) | run 17, `signoff run --only drc` |
 | LVS, gate-level simulation, placement, grid, crossings, corners, power, IR drop, SDC, ports, exceptions | pass | run 16, `signoff run` |
 | clock slew at TT | 94 clock pins over 60 ps, worst 107.9 ps: the base's tree (open) | run 16, `signoff run` (clocks) |
-| routing, goals (cells added plus moved at most 200) | pass | run 16, `signoff run` (routing, goals) |
+| routing, goals (cells added plus moved at most 200) | pass (routing again in run 17, `signoff run --only routing`) | run 16, `signoff run` (routing, goals) |
 | reset-sim, scan-sim (27,241 flops), the frozen macros and grid | pass | run 16, `scripts/own_checks.sh` |
 
 ## RTL freeze
@@ -206,17 +224,18 @@ and reruns only when the content of its inputs changes.
 | `cts` | `flow/cts.tcl`, `flow/cts_repair.tcl`, `flow/scan_reorder.tcl` | clock tree with SLVT buffers, SRAM clocks hung on the register tree, constraints read again, scan chains cut again by clock leaf, setup and hold repair at SS and FF |
 | `global_route` | `flow/route.tcl` | global route, slew, setup and hold repair on its parasitics, incremental global route |
 | `route` | `flow/detail_route.tcl` | detailed route |
-| `route_repair` | `flow/route_repair.tcl` | slew, setup and hold repair on extracted parasitics of the routed database, a global route of every signal net that takes the nets of paths under 150 ps of slack first, a second repair on those global routes, then every signal net routed in detail again |
+| `route_repair` | `flow/route_repair.tcl`, `flow/route_fix.tcl` | slew, setup and hold repair on extracted parasitics of the routed database, a global route of every signal net that takes the nets of paths under 150 ps of slack first, a second repair on those global routes, then every signal net routed in detail again with V1 keepouts beside the cells' off-grid V1 cuts |
+| `route_check` | `flow/route_check.tcl`, `flow/route_fix.tcl` | the router's checker over the die on the repaired route, reporting each signal net that it finds against a supply net; the route passes on unchanged |
 | `finish` | `flow/finish.tcl` | fill, final database, DEF, netlists, SDC, SPEF |
 | `gds` | `flow/stream.py` | GDS streamed by KLayout with the platform's layer map, cells as instances |
 | `views` | `flow/views.tcl` | LEF abstract, SS and FF timing models, SPEF under each corner's name and each mode's resolved SDC, for both revisions, and the ECO's GDS |
 | `eco-rtl`, `eco-synth` | `eco/*.patch`, `flow/eco_synth.tcl` | the patched RTL and bench in a copy, and its synthesis, which keeps the base mapping of every module that the patch leaves unchanged |
-| `eco` | `flow/eco.tcl` | the ECO revision on the base's final database (`build/yarra_tcm_eco/`): the change mapped by hand, placed beside its connections, then every signal net routed again from its global route |
+| `eco` | `flow/eco.tcl`, `flow/route_fix.tcl` | the ECO revision on the base's final database (`build/yarra_tcm_eco/`): the change mapped by hand, placed beside its connections, then every signal net routed again from its global route, with the same V1 keepouts as the post-route repair and the same route check (report only) |
 | `signoff` | | every check of `signoff run` in both modes for both revisions, the two runs side by side at four jobs each, then the own checks of both |
 
 `make finish ROUTE_REPAIR=no` (and `gds`, `views`, `signoff` with the same
 setting) finishes the detailed-route database without the post-route repair
-stage; the first line of `reports/final_timing.rpt` names the database that
+and route check stages; the first line of `reports/final_timing.rpt` names the database that
 was finished. "ECO" in this repository means only the functional ECO
 revision.
 
@@ -237,7 +256,12 @@ run 14's sign-off for its first hour), post-route repair 2,524 s (peak
 317 s (`runs/run15.rst`). Run 16 took the post-route repair 2,570 s (peak
 29.9 GB), finishing, GDS and views 446 s, the ECO 2,475 s (peak 27.4 GB)
 and its GDS and views 323 s, and its sign-off step 2 hours 16 minutes
-(routing of the base, the last check, at 8,185 s; `runs/run16.rst`).
+(routing of the base, the last check, at 8,185 s; `runs/run16.rst`). Run
+17 took the post-route repair 3,169 s (peak 30.0 GB), the route check
+193 s (peak 22.1 GB), finishing, GDS and views about 520 s, and the ECO
+3,067 s (peak 27.6 GB) with its GDS and views about 435 s; its
+`signoff run --only` took 1,327 s for the base's DRC and 1,927 s for its
+routing (`runs/run17.rst`).
 
 ## Sign-off
 
