@@ -220,6 +220,13 @@ Sign-off checks
      - open: the one M4 end-of-line keepout and spacing violation between
        VDD and ``_014129_`` at (153.904, 159.591) um, as in run 16
        (``yarra_tcm:routing``); 1.7009 m of wire
+   * - ``yarra_tcm``
+     - drc with ``--seed 2`` (1,688 s), another draw of 128 windows
+     - fails: 2 markers of M7.W.3 (M7 width an even multiple of its
+       minimum) at (156.62, 195.75) and (156.62, 195.49) um, the
+       ``core_clk`` pin, which ``flow/floorplan.tcl`` places on M7 at
+       0.064 um wide (twice the 0.032 um minimum); the default draw does
+       not sample that window
    * - ``yarra_tcm_eco``
      - drc (2,137 s)
      - passes on the same 128 windows; its only failing item was the
@@ -236,6 +243,9 @@ What is left
   among kept wires made shorts. Next: reroute it with its neighbours'
   wires dropped in a window round the marker, or keep the router's line
   ends off the supply vias' M4 pads during the route.
+- DRC: the ``core_clk`` pin's width (M7.W.3, found with ``--seed 2``);
+  an odd multiple of the M7 minimum in the floorplan, which reruns every
+  stage.
 - The full ``make signoff SIGNOFF_ARGS=--record`` of this commit, on this
   build folder, for the record of every check and the own checks.
 - Setup, hold, slew and the clock tree are as in run 16 (``run16.rst``).

@@ -67,7 +67,7 @@ its final flow timing equals run 16's to 0.1 ps (`runs/run17.rst`).
 | size | about 50,000 placed instances (estimate) | 118,245 cells at synthesis; size passes | `signoff run` (size) |
 | global-route overflow at the 0.25 derate | none | 4 after the global-route repair (run 15's route stages, which run 16 kept; run 14: 2); 2 in the post-route repair's global route | flow reports |
 | detailed routing | no violation | none by the router's count, in the route and in the route from scratch after the repair (0 after its twentieth pass; run 17 the same, with V1 keepouts) | flow reports |
-| DRC | no violation beyond a stock block's | passes in run 17 (`signoff run --only drc`), whose final routes keep the router's V1 cuts 23 nm from the cells' off-grid V1 cuts; a scan of its final DEF finds no V1 pair closer (run 16: 1 marker of V1.S.2 at (216.32, 157.31) um, 5 such pairs on the die; run 14: 2 markers of M4.W.3 on the double-width trunk) | run 17, `signoff run --only drc` |
+| DRC | no violation beyond a stock block's | passes in run 17 on the deck's default draw of windows (`signoff run --only drc`); another draw (`--seed 2`) finds 2 markers of M7.W.3 on the `core_clk` pin, 0.064 um wide on M7 (open, see What is open). Run 17's final routes keep the router's V1 cuts 23 nm from the cells' off-grid V1 cuts; a scan of its final DEF finds no V1 pair closer (run 16: 1 marker of V1.S.2 at (216.32, 157.31) um, 5 such pairs on the die; run 14: 2 markers of M4.W.3 on the double-width trunk) | run 17, `signoff run --only drc` |
 | LVS | every pin on its net | passes | `signoff run` (lvs) |
 | routing | no open, no short, the technology LEF's rules | 1 M4 end-of-line keepout violation between VDD and `_014129_` at (153.904, 159.591) um, at a VDD via stack's M4 pad, in run 16 and again in run 17 (open; runs 14 and 15 passed); 1.701 m of wire | run 17, `signoff run --only routing` |
 | static IR drop | at most 2% per rail | passes in both revisions | `signoff run` (ir) |
@@ -151,7 +151,13 @@ steps.
   track grid could reach, and its final DEF has no V1 pair closer than
   23 nm. The ECO revision, whose
   route keeps the same obstructions, passes too (run 17, `signoff run
-  --only drc`); its final DEF has no such pair either.
+  --only drc`); its final DEF has no such pair either. Another draw of
+  the deck's windows (`--seed 2`, run 17's base) finds 2 markers of
+  M7.W.3 (M7 width an even multiple of its minimum) at (156.62, 195.49 to
+  195.75) um: the `core_clk` pin, which the floorplan places on M7 at
+  0.064 um wide, twice the minimum (`flow/floorplan.tcl`). The default
+  draw does not sample that window, so `signoff run` passes; the pin is a
+  real miss and needs a floorplan change, which reruns every stage.
 - Routing: runs 16 and 17 have one M4 end-of-line keepout violation
   between VDD and `_014129_` at (153.904, 159.591) um, at the M4 pad of a
   VDD via stack; the router's final pass did not count it, and its
