@@ -157,7 +157,8 @@ steps.
   195.75) um: the `core_clk` pin, which the floorplan places on M7 at
   0.064 um wide, twice the minimum (`flow/floorplan.tcl`). The default
   draw does not sample that window, so `signoff run` passes; the pin is a
-  real miss and needs a floorplan change, which reruns every stage.
+  real miss and needs a floorplan change, which reruns every stage (no
+  attempt yet).
 - Routing: runs 16 and 17 have one M4 end-of-line keepout violation
   between VDD and `_014129_` at (153.904, 159.591) um, at the M4 pad of a
   VDD via stack; the router's final pass did not count it, and its
