@@ -35,7 +35,7 @@ CTS_INPUTS := flow/cts.tcl flow/cts_repair.tcl flow/cts_settings.tcl flow/kit.tc
 GLOBAL_ROUTE_INPUTS := flow/route.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 ROUTE_INPUTS := flow/detail_route.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 ROUTE_REPAIR_INPUTS := flow/route_repair.tcl flow/route_fix.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
-ROUTE_CHECK_INPUTS := flow/route_check.tcl flow/route_fix.tcl flow/route_settings.tcl flow/settings.tcl
+ROUTE_CHECK_INPUTS := flow/route_edit.tcl flow/route_check.tcl flow/route_fix.tcl flow/route_settings.tcl flow/settings.tcl
 FINISH_INPUTS := flow/finish.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 GDS_INPUTS := flow/stream.py
 
@@ -104,10 +104,11 @@ route_repair: $(BUILD)/5_3_route_repair.odb
 $(BUILD)/5_3_route_repair.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/route_repair.md5
 	$(call TIMED,route_repair) env $(STAGE_ENV) $(ROUTE_ENV) $(OPENROAD) flow/route_repair.tcl | tee $(LOGS)/5_3_route_repair.log
 
-# The router's checker on the repaired route, and a reroute of nets that it
-# finds against a supply net
+# Scripted edits of the repaired route (flow/route_edit.tcl), then the
+# router's checker on the edited route, reported
 route_check: $(BUILD)/5_4_route_check.odb
 $(BUILD)/5_4_route_check.odb: $(BUILD)/5_3_route_repair.odb $(BUILD)/stamps/route_check.md5
+	$(call TIMED,route_edit) env $(STAGE_ENV) $(ROUTE_ENV) $(OPENROAD) flow/route_edit.tcl | tee $(LOGS)/5_4_route_edit.log
 	$(call TIMED,route_check) env $(STAGE_ENV) $(ROUTE_ENV) $(OPENROAD) flow/route_check.tcl | tee $(LOGS)/5_4_route_check.log
 
 # Fill, final database, DEF, netlist and SPEF
