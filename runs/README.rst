@@ -173,6 +173,24 @@ each run that changed the flow.
      - 61,251 after the first pass, 0 after the twentieth; the router's checker on the repaired database finds the one violation at a VDD via that sign-off reports
      - as run 16 (the final netlists are the same)
      - run17.rst
+   * - 18, commit 8586516: route edits (the jog of ``_014129_`` under a VDD via stack, the ``core_clk`` pin at the M7 minimum width) ahead of the route check
+     - ``make signoff SIGNOFF_ARGS=--record`` on run 17's build folder: the route edit and every stage after it, both revisions through ``signoff run`` (base FAIL only on its routing check's pending row, which had nothing left under it; ECO OPEN; both open on slack, clocks and electrical) and the own checks
+     - -74.5 ps, TNS -0.25 ns, 8 endpoints (final, extracted; sign-off)
+     -
+     - -7.7 ps on 11 endpoints (sign-off); -10.2 ps (flow report)
+     - as run 17
+     - as run 17; the router's checker over the die finds no signal net against a supply net (804 markers, run 17: 806); sign-off's routing check finds no violation
+     - as run 16 (the final netlists are the same)
+     - run18.rst
+   * - 19, commit 8586516: run 18's flow from an empty build folder
+     - started after run 18's sign-off step; in progress when this row was written (see the closing lines of run18.rst)
+     -
+     -
+     -
+     -
+     -
+     -
+     - run18.rst
 
 Run 5's clock tree probe (stock tree with LVT buffers and the macro clock
 pins hung on the register tree afterwards) read 404.7 to 577.8 ps of
@@ -191,6 +209,10 @@ make ran that stage and every stage after it (run16.rst).
 Run 17 continued run 16's build folder on commit 7b624fc (the post-route
 repair) and 06ebf94 (the route check, and every stage after it), which
 change only the scripts from the post-route repair on (run17.rst).
+Run 18 continued run 17's build folder on commit 8586516, which adds the
+route edit stage, so make ran the route edit and every stage after it
+(run18.rst). Run 19 is the same flow from an empty build folder, in a
+clone of its own.
 Run 12 was rebuilt from an empty build folder on commit 3f81c3f with the
 same figures (routing.rst). The trials of the post-route repair stage on its routed
 database are recorded in route_repair.rst; no routed, repaired database exists yet.

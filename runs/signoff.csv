@@ -12,7 +12,7 @@ yarra_tcm,hold_slack_ns,-0.007735
 yarra_tcm,max_delays_ns,1
 yarra_tcm,period_ns,1
 yarra_tcm,power_mw,143.352
-yarra_tcm,setup_slack_ns,-0.074602
+yarra_tcm,setup_slack_ns,-0.074485
 yarra_tcm,synth_cells,118245
 yarra_tcm,timed_endpoints,115492
 yarra_tcm,wire_length_um,1.70086e+06
@@ -26,11 +26,11 @@ yarra_tcm_eco,die_area_um2,61308.9
 yarra_tcm_eco,eco_cells,162
 yarra_tcm_eco,excepted_endpoints,490
 yarra_tcm_eco,exceptions,10
-yarra_tcm_eco,hold_slack_ns,-0.006342
+yarra_tcm_eco,hold_slack_ns,-0.005703
 yarra_tcm_eco,max_delays_ns,1
 yarra_tcm_eco,period_ns,1
-yarra_tcm_eco,power_mw,143.423
-yarra_tcm_eco,setup_slack_ns,-0.077319
+yarra_tcm_eco,power_mw,143.419
+yarra_tcm_eco,setup_slack_ns,-0.082687
 yarra_tcm_eco,synth_cells,118247
 yarra_tcm_eco,timed_endpoints,115506
-yarra_tcm_eco,wire_length_um,1.70598e+06
+yarra_tcm_eco,wire_length_um,1.70602e+06

@@ -10,7 +10,7 @@ time-shared datapath serves each direction, with four 256x128 SRAMs per
 direction and two 32x46 counter SRAMs. The block is implemented flat in ASAP7
 at 1.0 GHz.
 
-![Finished layout of run 17, the flow of the commit handed over](runs/yarra_tcm_final.png)
+![Finished layout of run 18, the flow of the commit handed over](runs/yarra_tcm_final.png)
 
 ## Release run
 
@@ -27,51 +27,51 @@ open: setup, hold, slew and clock slew) and SIGNOFF OPEN for
 checks pass except the clock tree (open). Every miss is listed in
 `signoff/pending` with its best figure and cause.
 
-**The commit handed over carries run 17's flow, whose `make signoff` has
-not run yet.** Run 17 (`runs/run17.rst`) built every stage of both
-revisions on it, in a copy of run 16's build folder (make found synthesis
-to the first detailed route up to date by their inputs' checksums), and
-judged the two checks that its changes aim at with
-`signoff run --only`: DRC now passes for both revisions (run 16: one
-V1.S.2 marker in each), routing passes for `yarra_tcm_eco`, and routing of
-`yarra_tcm` is still open on the one M4 end-of-line violation at a VDD via
-stack. The full `make signoff SIGNOFF_ARGS=--record` is the next
-step, on run 17's build folder, where make finds every stage up to date and
-runs only the sign-off step and the own checks. The last full sign-off record
-(`runs/signoff.csv`) is run 16's, `make signoff SIGNOFF_ARGS=--record` on
-commit 2fbc02e (`runs/run16.rst`): SIGNOFF FAIL for `yarra_tcm` (routing;
-open: DRC, setup, hold, slew and clock slew) and for `yarra_tcm_eco`
-(DRC; open: setup, hold, slew and clock slew). **The block is not signed
-off.** Release 1.0 stays commit 9c2bc1c.
+**The commit handed over carries run 18's flow, and its
+`make signoff SIGNOFF_ARGS=--record` ran in run 18** (`runs/run18.rst`),
+in run 17's build folder, not from an empty one: make redid, by their
+inputs' checksums, the route edit and route check, finishing, GDS, views
+and the ECO revision, and ran the sign-off step and the own checks (the
+stages before them ran on earlier commits with the same inputs). Its
+record is `runs/signoff.csv`. `yarra_tcm` gives SIGNOFF FAIL, only
+because the pending row of its routing check had nothing left under it:
+every item of that check passes (no violation, open or short), and the
+row is removed after the run (open: setup, hold, slew and clock slew);
+`yarra_tcm_eco` gives SIGNOFF OPEN (open: the same). DRC passes in both,
+on the default draw of windows and, for the base, on a second draw
+(`--seed 2`). The own checks pass except the clock tree (open). **The
+block is not signed off.** A `make signoff` from an empty build folder on
+this flow (run 19) was started after run 18's sign-off step and had not
+ended by the end of that session (`runs/README.rst`). Release 1.0 stays
+commit 9c2bc1c.
 
 ## Targets and results
 
-Figures below come from run 16, the last full `make signoff`, unless they
-name another run (CHANNELS = 5). Sign-off figures are from `signoff run`
-in that run, own checks from `scripts/own_checks.sh` in the same run. Run
-17, whose flow is the commit handed over, gives the DRC and routing rows
-(`signoff run --only`) and the flow's own figures where the rows say so;
-its final flow timing equals run 16's to 0.1 ps (`runs/run17.rst`).
+Figures below come from run 18, the last full `make signoff` and the flow
+of the commit handed over, unless they name another run (CHANNELS = 5).
+Sign-off figures are from `signoff run` in that run, own checks from
+`scripts/own_checks.sh` in the same run. Runs 16 to 18 share one netlist
+and clock tree; their routes differ.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -74.6 ps on 8 of 56,862 endpoints (TNS -0.25 ns), `u_tx_buffer.head[2]` through the transmit staging select to `u_tx_buffer.ram_wdata` (open; run 14, release 1.0: -131.2 ps on 211; run 15: -289.1 ps on 131) | `signoff run` |
+| setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -74.5 ps on 8 of 56,862 endpoints (TNS -0.25 ns), `u_tx_buffer.head[2]` through the transmit staging select to `u_tx_buffer.ram_wdata` (open; run 14, release 1.0: -131.2 ps on 211; run 15: -289.1 ps on 131; run 16: -74.6 ps) | `signoff run` |
 | hold at FF, 8 ps uncertainty | no negative slack | -7.7 ps on 11 endpoints, `u_transcoder.body_data` to the staging queue (open; run 14: -4.2 ps on 3; run 15: -3.5 ps on 5) | `signoff run` |
 | client throughput, five clients | at least 206.0 Gb/s | 206.21 Gb/s (bench 16 of 16) | `signoff run` (bench) |
 | clock insertion delay | at most 350 ps at SS | 381.7 ps at SS, at `u_transcoder.body_data[86]` (open; run 14: 432.1 ps; run 15, the same tree: 375.7 ps) | `make clock-report` |
-| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 121.0 ps at SS, 114.7 ps at TT, 114.3 ps at FF; the macro pins lie within the window (open; run 14: 166.1, 144.9 and 142.5 ps; run 15: 116.1, 108.1 and 106.7 ps) | `make clock-report` |
+| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 121.0 ps at SS, 114.5 ps at TT, 114.2 ps at FF; the macro pins lie within the window (open; run 14: 166.1, 144.9 and 142.5 ps; run 15: 116.1, 108.1 and 106.7 ps) | `make clock-report` |
 | SLVT share | at most 32% of cells | 14.64% of logic cells (19,097 of 130,449) | `make slvt-share` |
 | outline | 1.6:1 from 52% starting utilization | 1.6000:1, 52.02%, die 313.200 x 195.750 um as `signoff/outline.toml` | `make outline-check` |
 | scan | 16 chains, 0 to 14 within 5% | 16 chains; a pattern shifts through all 27,240 flops (the placement put 1,810 or 1,811 flops in chains 0 to 14 and 87 in chain 15) | `make scan-sim` |
 | four-state reset | no output unknown after reset | passes, 16 outputs known | `make reset-sim` |
 | size | about 50,000 placed instances (estimate) | 118,245 cells at synthesis; size passes | `signoff run` (size) |
 | global-route overflow at the 0.25 derate | none | 4 after the global-route repair (run 15's route stages, which run 16 kept; run 14: 2); 2 in the post-route repair's global route | flow reports |
-| detailed routing | no violation | none by the router's count, in the route and in the route from scratch after the repair (0 after its twentieth pass; run 17 the same, with V1 keepouts) | flow reports |
-| DRC | no violation beyond a stock block's | passes in run 17 on the deck's default draw of windows (`signoff run --only drc`); another draw (`--seed 2`) finds 2 markers of M7.W.3 on the `core_clk` pin, 0.064 um wide on M7 (open, see What is open). Run 17's final routes keep the router's V1 cuts 23 nm from the cells' off-grid V1 cuts; a scan of its final DEF finds no V1 pair closer (run 16: 1 marker of V1.S.2 at (216.32, 157.31) um, 5 such pairs on the die; run 14: 2 markers of M4.W.3 on the double-width trunk) | run 17, `signoff run --only drc` |
+| detailed routing | no violation | none by the router's count, in the route and in the route from scratch after the repair (0 after its twentieth pass in runs 16 and 17, with V1 keepouts from run 17); the router's checker on run 18's edited route finds no signal net against a supply net | flow reports |
+| DRC | no violation beyond a stock block's | passes on the deck's default draw of windows, and for the base on a second draw (`--seed 2`, `signoff run --only drc`), which in run 17 found 2 markers of M7.W.3 on the 64 nm `core_clk` pin that the route edit now draws at 32 nm. The final routes keep the router's V1 cuts 23 nm from the cells' off-grid V1 cuts (from run 17; run 16: 1 marker of V1.S.2; run 14: 2 markers of M4.W.3 on the double-width trunk) | `signoff run` (drc) |
 | LVS | every pin on its net | passes | `signoff run` (lvs) |
-| routing | no open, no short, the technology LEF's rules | 1 M4 end-of-line keepout violation between VDD and `_014129_` at (153.904, 159.591) um, at a VDD via stack's M4 pad, in run 16 and again in run 17 (open; runs 14 and 15 passed); 1.701 m of wire | run 17, `signoff run --only routing` |
+| routing | no open, no short, the technology LEF's rules | passes: 0 violations, opens and shorts, 1.701 m of wire. The check failed only on its pending row, which had nothing left under it and is removed after the run. Runs 16 and 17 had 1 M4 end-of-line keepout violation between VDD and `_014129_` at (153.904, 159.591) um, which run 18's route edit clears | `signoff run` (routing) |
 | static IR drop | at most 2% per rail | passes in both revisions | `signoff run` (ir) |
-| slew and capacitance | Liberty's and the SDC's limits | 691 pins over the slew limit at SS (288 at TT, 307 at FF), worst the scan-enable pins of the receive buffer's copied capture gates at 663 ps; 1 pin over its capacitance limit, `hold10484/Y` at 25.65 fF (open; run 14: 1,046 pins, capacitance passed; run 15: 243 pins) | `signoff run` (electrical) |
+| slew and capacitance | Liberty's and the SDC's limits | 691 pins over the slew limit at SS (288 at TT, 306 at FF), worst the scan-enable pins of the receive buffer's copied capture gates at 663 ps; 1 pin over its capacitance limit, `hold10484/Y` at 25.65 fF (open; run 14: 1,046 pins, capacitance passed; run 15: 243 pins) | `signoff run` (electrical) |
 | match to the RTL | as the sign-off limits give | passes; 181 of 84,455 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
 | clock slew at TT, port skew | at most 60 ps, 50 ps | 100 clock pins over the slew limit at TT, worst 104.4 ps at `u_rx_counters.low_sum[16]` (open; run 14: 370 pins, 132.0 ps; run 15: 61 pins, 124.8 ps); port skew passes | `signoff run` (clocks) |
 | equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power, SDC, constrained ports, exceptions, faults, goals | as the sign-off limits give | all pass; power 143.35 mW at TT over `test=workload` (an estimate: the SRAMs have no power view) | `signoff run` |
@@ -101,11 +101,10 @@ needs, so CHANNELS stays at 5.
 
 ### What is open
 
-Each miss has had at least three attempts (runs 12 to 17) unless it says
-otherwise. Run 16 (`runs/run16.rst`) is the last full `make signoff`; run
-17 (`runs/run17.rst`) built the flow of the commit handed over and judged
-DRC and routing alone; the records of runs 14 and 15 give the earlier
-steps.
+Each miss has had at least three attempts (runs 12 to 18). Run 18
+(`runs/run18.rst`) is the last full `make signoff`, on the flow of the
+commit handed over but not from an empty build folder; the records of
+runs 14 to 17 give the earlier steps.
 
 - Setup: run 13's -410.2 ps came from the transmit staging queue, whose
   flops the placer left in the receive channels; run 14 keeps them beside
@@ -141,33 +140,17 @@ steps.
   run 16 has the same tree, routed again (100 clock pins over, worst
   104.4 ps). Feeding the registers inside the macro row from the strips
   above and below it is the next step (`runs/clock_tree.rst`).
-- DRC: passes for the base in run 17. The double-width clock trunk broke
-  M4.W.3 in run 14, and the three-times-wide trunks of runs 15 and 16 do
-  not; runs 15 and 16 had one V1.S.2 marker, between the router's V1 on
-  the CLK pin of an ICGx6p67DC and that cell's own V1, which lies off the
-  track grid (the deck asks 23 nm between V1 corners, the technology LEF
-  gives the router 18 nm). Run 17's final routes keep V1 obstructions,
-  grown by the difference, over the 17,315 cell cuts that a cut on the
-  track grid could reach, and its final DEF has no V1 pair closer than
-  23 nm. The ECO revision, whose
-  route keeps the same obstructions, passes too (run 17, `signoff run
-  --only drc`); its final DEF has no such pair either. Another draw of
-  the deck's windows (`--seed 2`, run 17's base) finds 2 markers of
-  M7.W.3 (M7 width an even multiple of its minimum) at (156.62, 195.49 to
-  195.75) um: the `core_clk` pin, which the floorplan places on M7 at
-  0.064 um wide, twice the minimum (`flow/floorplan.tcl`). The default
-  draw does not sample that window, so `signoff run` passes; the pin is a
-  real miss and needs a floorplan change, which reruns every stage (no
-  attempt yet).
-- Routing: runs 16 and 17 have one M4 end-of-line keepout violation
-  between VDD and `_014129_` at (153.904, 159.591) um, at the M4 pad of a
-  VDD via stack; the router's final pass did not count it, and its
-  checker, run again on the repaired database, finds it (run 17's route
-  check stage reports it). Runs 14 and 15 passed this check. One attempt:
-  run 17 rerouted the net among the kept wires, but the router stopped on
-  pins of untouched nets without access points (DRT-1231), took those nets
-  along and ended with 41 violations (14 shorts), so that route was
-  dropped and the stage now only reports.
+- A `make signoff` from an empty build folder on the flow handed over:
+  run 18 continued run 17's build folder. Run 19 started one after run
+  18's sign-off step (`runs/README.rst`).
+- Closed in run 18 (both in `flow/route_edit.tcl`): the M4 end-of-line
+  violation between VDD and `_014129_` of runs 16 and 17, where the
+  router's patch carried a line end that another net's corner pushed west
+  into a VDD via pad's keepout; the edit moves the jog one M3 track east
+  and drops the patches (earlier attempts: a reroute of the net among
+  kept wires in run 17, which made shorts, and the router's own repair
+  passes). And the `core_clk` pin's M7.W.3 (64 nm, an even multiple of the
+  M7 minimum), drawn at 32 nm; the floorplan still draws 64 nm.
 
 ## ECO revision
 
@@ -188,17 +171,17 @@ mapping of every module that the patch leaves unchanged.
 
 | target | measured | run |
 |---|---|---|
-| bench, coverage, mutants on the patched RTL | pass | run 16, `signoff run signoff/yarra_tcm_eco.toml` |
+| bench, coverage, mutants on the patched RTL | pass | run 18, `signoff run signoff/yarra_tcm_eco.toml` |
 | the ECO bench on the base RTL | fails in `test=errors` at the first corrected unit, as it must | `runs/eco_bench.rst` |
-| cells added and moved | at most 200: 162 added, 0 moved, 27 removed (run 17 the same) | run 16, `make eco` |
-| detailed route | none by the router's count after the route of every signal net (62,206 after the first pass, 0 after the nineteenth) | run 16, `make eco` |
-| equivalence with the resynthesized patched RTL | passes | run 16, `signoff run` (equiv) |
-| match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 16, `signoff run` (rtl, frozen) |
-| setup, hold, slew | -77.3 ps at SS on 13 endpoints, hold -6.3 ps at FF on 11, 670 slew pins at SS and one capacitance pin: the base's misses (open) | run 16, `signoff run` |
-| DRC | passes (run 16: the base's V1.S.2 marker at (216.32, 157.31) um, which the route of every signal net kept) | run 17, `signoff run --only drc` |
-| LVS, gate-level simulation, placement, grid, crossings, corners, power, IR drop, SDC, ports, exceptions | pass | run 16, `signoff run` |
-| clock slew at TT | 94 clock pins over 60 ps, worst 107.9 ps: the base's tree (open) | run 16, `signoff run` (clocks) |
-| routing, goals (cells added plus moved at most 200) | pass (routing again in run 17, `signoff run --only routing`) | run 16, `signoff run` (routing, goals) |
+| cells added and moved | at most 200: 162 added, 0 moved, 27 removed (runs 16 and 17 the same) | run 18, `make eco` |
+| detailed route | none by the router's count after the route of every signal net (61,460 after the first pass, 0 after the nineteenth; run 16: 62,206 after the first) | run 18, `make eco` |
+| equivalence with the resynthesized patched RTL | passes | run 18, `signoff run` (equiv) |
+| match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 18, `signoff run` (rtl, frozen) |
+| setup, hold, slew | -82.7 ps at SS on 14 endpoints (TNS -0.35 ns), hold -5.7 ps at FF on 11, 665 slew pins at SS and one capacitance pin: the base's misses (open; run 16: -77.3 ps on 13, hold -6.3 ps, 670 pins) | run 18, `signoff run` |
+| DRC | passes (run 16: the base's V1.S.2 marker at (216.32, 157.31) um, which the route of every signal net kept) | run 18, `signoff run` (drc) |
+| LVS, gate-level simulation, placement, grid, crossings, corners, power, IR drop, SDC, ports, exceptions | pass | run 18, `signoff run` |
+| clock slew at TT | 96 clock pins over 60 ps, worst 107.4 ps: the base's tree (open; run 16: 94 pins) | run 18, `signoff run` (clocks) |
+| routing, goals (cells added plus moved at most 200) | pass | run 18, `signoff run` (routing, goals) |
 | reset-sim, scan-sim (27,241 flops), the frozen macros and grid | pass | run 16, `scripts/own_checks.sh` |
 
 ## RTL freeze
@@ -232,7 +215,7 @@ and reruns only when the content of its inputs changes.
 | `global_route` | `flow/route.tcl` | global route, slew, setup and hold repair on its parasitics, incremental global route |
 | `route` | `flow/detail_route.tcl` | detailed route |
 | `route_repair` | `flow/route_repair.tcl`, `flow/route_fix.tcl` | slew, setup and hold repair on extracted parasitics of the routed database, a global route of every signal net that takes the nets of paths under 150 ps of slack first, a second repair on those global routes, then every signal net routed in detail again with V1 keepouts beside the cells' off-grid V1 cuts |
-| `route_check` | `flow/route_check.tcl`, `flow/route_fix.tcl` | the router's checker over the die on the repaired route, reporting each signal net that it finds against a supply net; the route passes on unchanged |
+| `route_check` | `flow/route_edit.tcl`, `flow/route_check.tcl`, `flow/route_fix.tcl` | two scripted edits of the repaired route, each of which stops the stage if its shapes are not where it was drawn: the jog of `_014129_` under a VDD via stack moved one M3 track east with the router's two M4 patches there dropped (the end-of-line miss of runs 16 and 17), and the `core_clk` pin drawn at the M7 minimum width (the floorplan's 64 nm breaks M7.W.3); then the router's checker in the first edit's window, which stops the stage on any marker of that net, and over the die, reporting each signal net that it finds against a supply net |
 | `finish` | `flow/finish.tcl` | fill, final database, DEF, netlists, SDC, SPEF |
 | `gds` | `flow/stream.py` | GDS streamed by KLayout with the platform's layer map, cells as instances |
 | `views` | `flow/views.tcl` | LEF abstract, SS and FF timing models, SPEF under each corner's name and each mode's resolved SDC, for both revisions, and the ECO's GDS |
@@ -242,7 +225,7 @@ and reruns only when the content of its inputs changes.
 
 `make finish ROUTE_REPAIR=no` (and `gds`, `views`, `signoff` with the same
 setting) finishes the detailed-route database without the post-route repair
-and route check stages; the first line of `reports/final_timing.rpt` names the database that
+and route check stages (so the `core_clk` pin keeps the floorplan's 64 nm width); the first line of `reports/final_timing.rpt` names the database that
 was finished. "ECO" in this repository means only the functional ECO
 revision.
 
@@ -268,7 +251,11 @@ and its GDS and views 323 s, and its sign-off step 2 hours 16 minutes
 193 s (peak 22.1 GB), finishing, GDS and views about 520 s, and the ECO
 3,067 s (peak 27.6 GB) with its GDS and views about 435 s; its
 `signoff run --only` took 1,327 s for the base's DRC and 1,927 s for its
-routing (`runs/run17.rst`).
+routing (`runs/run17.rst`). Run 18 took the route edit 11 s, the route
+check 275 s (peak 22.1 GB), finishing, GDS and views 631 s, the ECO
+3,023 s (peak 27.6 GB) and its GDS and views 364 s, and its sign-off step
+about 2 hours 15 minutes (routing of the base, the last check, at
+8,045 s; `runs/run18.rst`).
 
 ## Sign-off
 
