@@ -1,8 +1,13 @@
 # Route edits: scripted changes to the repaired route, ahead of the route check
 #
 # Each edit names the shapes that it changes and checks that they are where
-# the repaired route put them; a route that has moved stops the stage, so
-# that the edit is drawn again from the new route and not applied blind.
+# the repaired route put them. Edit 1 applies only where the router's
+# checker finds the miss that it was drawn for: a route without that miss
+# passes on without it (a build from an empty folder need not repeat the
+# placement that this route grew from: run 19's placement, from the same
+# scripts and netlist, differed from run 15's), and a route that holds the
+# miss with other shapes stops the stage, so that the edit is drawn again
+# from that route and never applied blind.
 #
 # 1. _014129_ at the VDD via stack (run 16 and run 17's sign-off routing
 #    miss, an M4 end-of-line keepout and spacing violation at 153.904,
@@ -207,10 +212,11 @@ set edit1_window {150000 157000 158000 162000}
 set before [window_markers $block $edit1_window _014129_ $reports/route_edit_1_before.rpt]
 set against_vdd [lsearch -all -inline -regexp $before {net:VDD}]
 if {[llength $against_vdd] == 0} {
-    error "route_edit: the checker finds no marker of _014129_ against VDD in its window; the route has changed"
+    puts "route_edit: edit 1 not applied: the checker finds no marker of _014129_ against VDD in its window ([llength $before] markers of the net there), so this route does not hold the miss that the edit was drawn for"
+} else {
+    puts "route_edit: before edit 1, [llength $before] markers of _014129_ in its window, [llength $against_vdd] against VDD"
+    route_edit_move $block _014129_ 153981 154017 159600 159770 6 2
 }
-puts "route_edit: before edit 1, [llength $before] markers of _014129_ in its window, [llength $against_vdd] against VDD"
-route_edit_move $block _014129_ 153981 154017 159600 159770 6 2
 
 # Edit 2: the core_clk pin at the M7 minimum width
 set m7 [$tech findLayer M7]
