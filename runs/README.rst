@@ -182,8 +182,8 @@ each run that changed the flow.
      - as run 17; the router's checker over the die finds no signal net against a supply net (804 markers, run 17: 806); sign-off's routing check finds no violation
      - as run 16 (the final netlists are the same)
      - run18.rst
-   * - 19, commit 8586516: run 18's flow from an empty build folder
-     - started after run 18's sign-off step; in progress when this row was written (see the closing lines of run18.rst)
+   * - 19, commits 8586516 and 8d05b91: run 18's flow from an empty build folder
+     - started after run 18's sign-off step; synthesis to global route (synthesis byte-identical to run 15's, placement not), then in its detailed route (60,603 violations after the first pass) when this row was written; a session's end stops it, and the next session resumes it on the same build folder, where make redoes only the stages that have not ended.
      -
      -
      -

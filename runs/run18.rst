@@ -1,5 +1,5 @@
 Run 18: route edits at the VDD via stack and the clock pin, and the sign-off step
-================================================================================
+=================================================================================
 
 Run 18 is the flow of commit 8586516 in run 17's build folder (a copy of
 run 16's, which continued run 15's, started empty on commit 9207065). The
@@ -222,13 +222,62 @@ The layout picture (``make picture-final``, ``yarra_tcm_final.png``) drawn
 from run 18's final DEF is byte-identical to run 17's: the edits move
 shapes by 36 nm, below a pixel of the picture.
 
+After the sign-off step: run 19, and edit 1 where its miss is absent
+---------------------------------------------------------------------
+
+Run 19 started ``make signoff SIGNOFF_ARGS=--record`` on commit 8586516
+from an empty build folder, in a clone of its own. Its synthesis is
+byte-identical to run 15's, but its placement is not: ``3_place.v``
+declares the reset copies' nets in another order (``rst_n_q_copy1_qn``
+where run 15 has ``rst_n_q_copy2_qn``), and its DEF lists the copies'
+pins in another order. The placement script of runs 15 and 19 has the
+same checksum. A likely cause, not tested: ``flow/place_resets.tcl``
+removes the buffers and nets of each reset tree in the order of
+``lsort -unique`` over their object handles, whose text holds a memory
+address, so the order of removal, and the ids that the copies then take,
+can change from one session to the next. Fixing it changes the placement
+script and reruns every stage, so it is left for the next run that starts
+there.
+
+A route that grows from another placement need not hold the miss that
+edit 1 was drawn for, and edit 1 then stopped the stage. From commit
+8d05b91 on, edit 1 applies only where the router's checker finds its
+marker (``_014129_`` against VDD in its window); where it finds none, the
+stage reports that and goes on. Where the marker is there but the net's
+shapes differ from the ones the edit was drawn for, the stage still
+stops. Edit 2 is unchanged. Seen on three inputs, each linked as the
+stage's input in a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - run 17's repaired route with the two M4 patches of ``_014129_``
+       written twice (4 patches)
+     - stops: "_014129_ has 6 points and 4 patches ... where the edit was
+       drawn for 6 and 2; the route has changed"
+   * - the trial's edited route (jog moved, ``core_clk`` pin 64 nm)
+     - passes: "edit 1 not applied: the checker finds no marker of
+       _014129_ against VDD in its window"; edit 2 narrows the pin
+   * - run 18's edited route (``core_clk`` pin already 32 nm)
+     - edit 1 not applied, then stops at edit 2: "the core_clk pin is 32
+       wide on M7; the edit was drawn for twice the M7 minimum"
+
+On run 18's route the change does nothing: the marker is there, and the
+edit applies as before.
+
 What is left
 ------------
 
 - The sign-off record of a run from an empty build folder on the commit
   handed over. Run 19 started one, on commit 8586516 in a build folder of
-  its own, once this run's sign-off step had ended (``README.rst`` in this
-  folder gives how far it came).
+  its own, once this run's sign-off step had ended, and took its clone to
+  commit 8d05b91 during its detailed route (the change touches only the
+  route edit stage, which had not run). Its stages so far: synthesis
+  246 s, floorplan and grid 41 s, placement 536 s, clock tree and repair
+  412 s, global route 783 s; it was in its detailed route (60,603
+  violations after the first pass) when this record was committed.
 - Setup, hold, slew, clock slew and the clock tree are as in run 16 (the
   same netlist and tree): listed in ``signoff/pending`` with their
   attempts.

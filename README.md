@@ -28,7 +28,10 @@ checks pass except the clock tree (open). Every miss is listed in
 `signoff/pending` with its best figure and cause.
 
 **The commit handed over carries run 18's flow, and its
-`make signoff SIGNOFF_ARGS=--record` ran in run 18** (`runs/run18.rst`),
+`make signoff SIGNOFF_ARGS=--record` ran in run 18** (`runs/run18.rst`;
+one later change lets the route edit stage pass a route that does not
+hold the miss its first edit was drawn for, and leaves run 18's route as
+it was),
 in run 17's build folder, not from an empty one: make redid, by their
 inputs' checksums, the route edit and route check, finishing, GDS, views
 and the ECO revision, and ran the sign-off step and the own checks (the
@@ -41,9 +44,9 @@ row is removed after the run (open: setup, hold, slew and clock slew);
 on the default draw of windows and, for the base, on a second draw
 (`--seed 2`). The own checks pass except the clock tree (open). **The
 block is not signed off.** A `make signoff` from an empty build folder on
-this flow (run 19) was started after run 18's sign-off step and had not
-ended by the end of that session (`runs/README.rst`). Release 1.0 stays
-commit 9c2bc1c.
+this flow (run 19) was started after run 18's sign-off step: it was in its detailed route (60,603 violations after the first pass) when this record was committed; a session's end stops it, and the next session resumes it on the same build folder, where make redoes only the stages that have not ended.
+Its placement differs from run 15's, from the same scripts and netlist
+(What is open). Release 1.0 stays commit 9c2bc1c.
 
 ## Targets and results
 
@@ -143,6 +146,14 @@ runs 14 to 17 give the earlier steps.
 - A `make signoff` from an empty build folder on the flow handed over:
   run 18 continued run 17's build folder. Run 19 started one after run
   18's sign-off step (`runs/README.rst`).
+- The placement does not repeat: run 19's, from the same placement
+  script and the same synthesized netlist as run 15's, orders the reset
+  copies' nets and pins otherwise, so every later stage differs. A likely
+  cause, not tested, is the order in which `flow/place_resets.tcl`
+  removes each reset tree's buffers and nets (`lsort -unique` over object
+  handles, whose text holds a memory address). Fixing it reruns every
+  stage (no attempt yet). The route edit's first edit is drawn for run
+  18's route, so a rebuild applies it only where its miss recurs.
 - Closed in run 18 (both in `flow/route_edit.tcl`): the M4 end-of-line
   violation between VDD and `_014129_` of runs 16 and 17, where the
   router's patch carried a line end that another net's corner pushed west
@@ -215,7 +226,7 @@ and reruns only when the content of its inputs changes.
 | `global_route` | `flow/route.tcl` | global route, slew, setup and hold repair on its parasitics, incremental global route |
 | `route` | `flow/detail_route.tcl` | detailed route |
 | `route_repair` | `flow/route_repair.tcl`, `flow/route_fix.tcl` | slew, setup and hold repair on extracted parasitics of the routed database, a global route of every signal net that takes the nets of paths under 150 ps of slack first, a second repair on those global routes, then every signal net routed in detail again with V1 keepouts beside the cells' off-grid V1 cuts |
-| `route_check` | `flow/route_edit.tcl`, `flow/route_check.tcl`, `flow/route_fix.tcl` | two scripted edits of the repaired route, each of which stops the stage if its shapes are not where it was drawn: the jog of `_014129_` under a VDD via stack moved one M3 track east with the router's two M4 patches there dropped (the end-of-line miss of runs 16 and 17), and the `core_clk` pin drawn at the M7 minimum width (the floorplan's 64 nm breaks M7.W.3); then the router's checker in the first edit's window, which stops the stage on any marker of that net, and over the die, reporting each signal net that it finds against a supply net |
+| `route_check` | `flow/route_edit.tcl`, `flow/route_check.tcl`, `flow/route_fix.tcl` | two scripted edits of the repaired route, each of which stops the stage if its shapes are not where it was drawn (the first applies only where the router's checker finds the miss that it was drawn for): the jog of `_014129_` under a VDD via stack moved one M3 track east with the router's two M4 patches there dropped (the end-of-line miss of runs 16 and 17), and the `core_clk` pin drawn at the M7 minimum width (the floorplan's 64 nm breaks M7.W.3); then the router's checker in the first edit's window, which stops the stage on any marker of that net, and over the die, reporting each signal net that it finds against a supply net |
 | `finish` | `flow/finish.tcl` | fill, final database, DEF, netlists, SDC, SPEF |
 | `gds` | `flow/stream.py` | GDS streamed by KLayout with the platform's layer map, cells as instances |
 | `views` | `flow/views.tcl` | LEF abstract, SS and FF timing models, SPEF under each corner's name and each mode's resolved SDC, for both revisions, and the ECO's GDS |
