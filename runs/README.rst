@@ -182,15 +182,15 @@ each run that changed the flow.
      - as run 17; the router's checker over the die finds no signal net against a supply net (804 markers, run 17: 806); sign-off's routing check finds no violation
      - as run 16 (the final netlists are the same)
      - run18.rst
-   * - 19, commits 8586516 and 8d05b91: run 18's flow from an empty build folder
-     - started after run 18's sign-off step; synthesis to global route (synthesis byte-identical to run 15's, placement not), then in its detailed route (60,603 violations after the first pass) when this row was written; a session's end stops it, and the next session resumes it on the same build folder, where make redoes only the stages that have not ended.
+   * - 19, commits 8586516, 8d05b91 and 1ad0866: run 18's flow from an empty build folder
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder in two parts (a session's end stopped the first in the post-route repair; the second resumed it on the same build folder): every stage of both revisions, ``signoff run`` of both (both OPEN on slack, clocks and electrical) and the own checks. The placement differs from run 15's (run19.rst)
+     - +87.1 ps (placement); -57.0 ps (after the tree); -123.7 ps (global route); -151.4 ps (extracted, before repair); -105.2 ps (repair's estimate); -129.7 ps, TNS -0.86 ns, 37 endpoints (final, extracted; sign-off)
      -
-     -
-     -
-     -
-     -
-     -
-     - run18.rst
+     - +3.6 ps (after the tree); -8.5 ps (global route); -16.6 ps (extracted, before repair); +5.2 ps (repair's estimate); -12.5 ps on 19 endpoints (sign-off)
+     - 1 after the global-route repair; 4 in the post-route repair's global route
+     - 60,603 after the first pass, 0 after its 58th iteration; after the repair's route, 0 after its 23rd; the router's checker over the die finds no signal net against a supply net (726 markers); sign-off's routing check finds no violation
+     - 21,520 (signoff figure)
+     - run19.rst
 
 Run 5's clock tree probe (stock tree with LVT buffers and the macro clock
 pins hung on the register tree afterwards) read 404.7 to 577.8 ps of
@@ -212,7 +212,8 @@ change only the scripts from the post-route repair on (run17.rst).
 Run 18 continued run 17's build folder on commit 8586516, which adds the
 route edit stage, so make ran the route edit and every stage after it
 (run18.rst). Run 19 is the same flow from an empty build folder, in a
-clone of its own.
+clone of its own, made in two parts on commits 8586516, 8d05b91 and 1ad0866,
+which change nothing that a stage reads before it ran (run19.rst).
 Run 12 was rebuilt from an empty build folder on commit 3f81c3f with the
 same figures (routing.rst). The trials of the post-route repair stage on its routed
 database are recorded in route_repair.rst; no routed, repaired database exists yet.

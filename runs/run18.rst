@@ -277,7 +277,8 @@ What is left
   route edit stage, which had not run). Its stages so far: synthesis
   246 s, floorplan and grid 41 s, placement 536 s, clock tree and repair
   412 s, global route 783 s; it was in its detailed route (60,603
-  violations after the first pass) when this record was committed.
+  violations after the first pass) when this record was committed. Its
+  end is recorded in ``run19.rst``.
 - Setup, hold, slew, clock slew and the clock tree are as in run 16 (the
   same netlist and tree): listed in ``signoff/pending`` with their
   attempts.

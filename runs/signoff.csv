@@ -3,34 +3,34 @@ yarra_tcm,bench_client_gbps,206.21
 yarra_tcm,bench_cycles,33220
 yarra_tcm,bench_measure_end_ns,29200
 yarra_tcm,bench_measure_start_ns,9200
-yarra_tcm,cell_area_um2,21519.2
+yarra_tcm,cell_area_um2,21519.5
 yarra_tcm,core_area_um2,59128.9
 yarra_tcm,die_area_um2,61308.9
 yarra_tcm,excepted_endpoints,490
 yarra_tcm,exceptions,10
-yarra_tcm,hold_slack_ns,-0.007735
+yarra_tcm,hold_slack_ns,-0.012488
 yarra_tcm,max_delays_ns,1
 yarra_tcm,period_ns,1
-yarra_tcm,power_mw,143.352
-yarra_tcm,setup_slack_ns,-0.074485
+yarra_tcm,power_mw,143.4
+yarra_tcm,setup_slack_ns,-0.129684
 yarra_tcm,synth_cells,118245
 yarra_tcm,timed_endpoints,115492
-yarra_tcm,wire_length_um,1.70086e+06
+yarra_tcm,wire_length_um,1.70207e+06
 yarra_tcm_eco,bench_client_gbps,206.21
 yarra_tcm_eco,bench_cycles,33220
 yarra_tcm_eco,bench_measure_end_ns,29200
 yarra_tcm_eco,bench_measure_start_ns,9200
-yarra_tcm_eco,cell_area_um2,21534.5
+yarra_tcm_eco,cell_area_um2,21534.8
 yarra_tcm_eco,core_area_um2,59128.9
 yarra_tcm_eco,die_area_um2,61308.9
 yarra_tcm_eco,eco_cells,162
 yarra_tcm_eco,excepted_endpoints,490
 yarra_tcm_eco,exceptions,10
-yarra_tcm_eco,hold_slack_ns,-0.005703
+yarra_tcm_eco,hold_slack_ns,-0.011817
 yarra_tcm_eco,max_delays_ns,1
 yarra_tcm_eco,period_ns,1
-yarra_tcm_eco,power_mw,143.419
-yarra_tcm_eco,setup_slack_ns,-0.082687
+yarra_tcm_eco,power_mw,143.473
+yarra_tcm_eco,setup_slack_ns,-0.127321
 yarra_tcm_eco,synth_cells,118247
 yarra_tcm_eco,timed_endpoints,115506
-yarra_tcm_eco,wire_length_um,1.70602e+06
+yarra_tcm_eco,wire_length_um,1.70708e+06

@@ -10,7 +10,7 @@ time-shared datapath serves each direction, with four 256x128 SRAMs per
 direction and two 32x46 counter SRAMs. The block is implemented flat in ASAP7
 at 1.0 GHz.
 
-![Finished layout of run 18, the flow of the commit handed over](runs/yarra_tcm_final.png)
+![Finished layout of run 19, the make signoff from an empty build folder on the flow of the commit handed over](runs/yarra_tcm_final.png)
 
 ## Release run
 
@@ -27,57 +27,54 @@ open: setup, hold, slew and clock slew) and SIGNOFF OPEN for
 checks pass except the clock tree (open). Every miss is listed in
 `signoff/pending` with its best figure and cause.
 
-**The commit handed over carries run 18's flow, and its
-`make signoff SIGNOFF_ARGS=--record` ran in run 18** (`runs/run18.rst`;
-one later change lets the route edit stage pass a route that does not
-hold the miss its first edit was drawn for, and leaves run 18's route as
-it was),
-in run 17's build folder, not from an empty one: make redid, by their
-inputs' checksums, the route edit and route check, finishing, GDS, views
-and the ECO revision, and ran the sign-off step and the own checks (the
-stages before them ran on earlier commits with the same inputs). Its
-record is `runs/signoff.csv`. `yarra_tcm` gives SIGNOFF FAIL, only
-because the pending row of its routing check had nothing left under it:
-every item of that check passes (no violation, open or short), and the
-row is removed after the run (open: setup, hold, slew and clock slew);
-`yarra_tcm_eco` gives SIGNOFF OPEN (open: the same). DRC passes in both,
-on the default draw of windows and, for the base, on a second draw
-(`--seed 2`). The own checks pass except the clock tree (open). **The
-block is not signed off.** A `make signoff` from an empty build folder on
-this flow (run 19) was started after run 18's sign-off step: it was in its detailed route (60,603 violations after the first pass) when this record was committed; a session's end stops it, and the next session resumes it on the same build folder, where make redoes only the stages that have not ended.
-Its placement differs from run 15's, from the same scripts and netlist
-(What is open). Release 1.0 stays commit 9c2bc1c.
+**The commit handed over carries the flow of run 19, a
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder**
+(`runs/run19.rst`). It did not fit one session: the first part ran
+synthesis to the detailed route, and the second, on the same build folder,
+resumed it from the post-route repair (make redid only the stages that
+had not ended) through both revisions' `signoff run` and the own checks.
+The clone's commits during the run (8586516, 8d05b91, 1ad0866) change
+nothing that a stage reads before it ran, and the commit handed over adds
+only this run's records. Its record is `runs/signoff.csv`. Both
+`yarra_tcm` and `yarra_tcm_eco` give SIGNOFF OPEN (open: setup, hold,
+slew and clock slew); DRC, LVS, routing, IR drop and every other check
+pass in both. The own checks pass except the clock tree (open). **The
+block is not signed off.** Every miss stands in `signoff/pending` with its
+best figure, which for setup and hold is run 18's (the same flow on run
+17's build folder): a rebuild places otherwise (What is open), and run
+19's route is 55 ps slower. Release 1.0 stays commit 9c2bc1c.
 
 ## Targets and results
 
-Figures below come from run 18, the last full `make signoff` and the flow
-of the commit handed over, unless they name another run (CHANNELS = 5).
-Sign-off figures are from `signoff run` in that run, own checks from
-`scripts/own_checks.sh` in the same run. Runs 16 to 18 share one netlist
-and clock tree; their routes differ.
+Figures below come from run 19, the `make signoff` from an empty build
+folder on the flow of the commit handed over, unless they name another run
+(CHANNELS = 5). Sign-off figures are from `signoff run` in that run, own
+checks from `scripts/own_checks.sh` in the same run. Runs 16 to 18 share
+one netlist and clock tree; run 19 shares their synthesis, but not their
+placement.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -74.5 ps on 8 of 56,862 endpoints (TNS -0.25 ns), `u_tx_buffer.head[2]` through the transmit staging select to `u_tx_buffer.ram_wdata` (open; run 14, release 1.0: -131.2 ps on 211; run 15: -289.1 ps on 131; run 16: -74.6 ps) | `signoff run` |
-| hold at FF, 8 ps uncertainty | no negative slack | -7.7 ps on 11 endpoints, `u_transcoder.body_data` to the staging queue (open; run 14: -4.2 ps on 3; run 15: -3.5 ps on 5) | `signoff run` |
+| setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -129.7 ps on 37 of 56,862 endpoints (TNS -0.86 ns), `u_tx_buffer.head[0]` through the transmit staging select to `u_tx_buffer.ram_wdata` (open; best run 18: -74.5 ps on 8, TNS -0.25 ns; run 14, release 1.0: -131.2 ps on 211; run 15: -289.1 ps on 131) | `signoff run` |
+| hold at FF, 8 ps uncertainty | no negative slack | -12.5 ps on 19 endpoints, `u_transcoder.body_data` to the staging queue (open; run 18: -7.7 ps on 11; run 14: -4.2 ps on 3; run 15: -3.5 ps on 5) | `signoff run` |
 | client throughput, five clients | at least 206.0 Gb/s | 206.21 Gb/s (bench 16 of 16) | `signoff run` (bench) |
-| clock insertion delay | at most 350 ps at SS | 381.7 ps at SS, at `u_transcoder.body_data[86]` (open; run 14: 432.1 ps; run 15, the same tree: 375.7 ps) | `make clock-report` |
-| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 121.0 ps at SS, 114.5 ps at TT, 114.2 ps at FF; the macro pins lie within the window (open; run 14: 166.1, 144.9 and 142.5 ps; run 15: 116.1, 108.1 and 106.7 ps) | `make clock-report` |
-| SLVT share | at most 32% of cells | 14.64% of logic cells (19,097 of 130,449) | `make slvt-share` |
+| clock insertion delay | at most 350 ps at SS | 401.6 ps at SS, at `u_transcoder.body_data[86]` (open; run 14: 432.1 ps; run 15: 375.7 ps; runs 16 to 18, the same tree: 381.7 ps) | `make clock-report` |
+| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 141.6 ps at SS, 139.0 ps at TT, 140.6 ps at FF; the macro pins lie within the window (open; run 14: 166.1, 144.9 and 142.5 ps; run 15: 116.1, 108.1 and 106.7 ps; run 18: 121.0, 114.5 and 114.2 ps) | `make clock-report` |
+| SLVT share | at most 32% of cells | 14.64% of logic cells (19,100 of 130,467) | `make slvt-share` |
 | outline | 1.6:1 from 52% starting utilization | 1.6000:1, 52.02%, die 313.200 x 195.750 um as `signoff/outline.toml` | `make outline-check` |
-| scan | 16 chains, 0 to 14 within 5% | 16 chains; a pattern shifts through all 27,240 flops (the placement put 1,810 or 1,811 flops in chains 0 to 14 and 87 in chain 15) | `make scan-sim` |
+| scan | 16 chains, 0 to 14 within 5% | 16 chains; a pattern shifts through all 27,240 flops (27,241 in the ECO revision) (the placement put 1,810 or 1,811 flops in chains 0 to 14 and 87 in chain 15) | `make scan-sim` |
 | four-state reset | no output unknown after reset | passes, 16 outputs known | `make reset-sim` |
 | size | about 50,000 placed instances (estimate) | 118,245 cells at synthesis; size passes | `signoff run` (size) |
-| global-route overflow at the 0.25 derate | none | 4 after the global-route repair (run 15's route stages, which run 16 kept; run 14: 2); 2 in the post-route repair's global route | flow reports |
-| detailed routing | no violation | none by the router's count, in the route and in the route from scratch after the repair (0 after its twentieth pass in runs 16 and 17, with V1 keepouts from run 17); the router's checker on run 18's edited route finds no signal net against a supply net | flow reports |
-| DRC | no violation beyond a stock block's | passes on the deck's default draw of windows, and for the base on a second draw (`--seed 2`, `signoff run --only drc`), which in run 17 found 2 markers of M7.W.3 on the 64 nm `core_clk` pin that the route edit now draws at 32 nm. The final routes keep the router's V1 cuts 23 nm from the cells' off-grid V1 cuts (from run 17; run 16: 1 marker of V1.S.2; run 14: 2 markers of M4.W.3 on the double-width trunk) | `signoff run` (drc) |
+| global-route overflow at the 0.25 derate | none | 1 (M6) after the global-route repair (run 15: 4; run 14: 2); 4 in the post-route repair's global route (run 18: 2) | flow reports |
+| detailed routing | no violation | none by the router's count, in the route (0 after its 58th iteration) and in the route from scratch after the repair (V1 keepouts from run 17); the router's checker over the die finds no signal net against a supply net (726 markers between signal nets, mostly end-of-line keepouts, which sign-off's routing check, reading the same rules, does not report; their cause is not found) | flow reports |
+| DRC | no violation beyond a stock block's | passes in both revisions on the deck's default draw of windows; in run 18, for the base, on a second draw too (`--seed 2`, `signoff run --only drc`), which in run 17 found 2 markers of M7.W.3 on the 64 nm `core_clk` pin that the route edit now draws at 32 nm. The final routes keep the router's V1 cuts 23 nm from the cells' off-grid V1 cuts (from run 17; run 16: 1 marker of V1.S.2; run 14: 2 markers of M4.W.3 on the double-width trunk) | `signoff run` (drc) |
 | LVS | every pin on its net | passes | `signoff run` (lvs) |
-| routing | no open, no short, the technology LEF's rules | passes: 0 violations, opens and shorts, 1.701 m of wire. The check failed only on its pending row, which had nothing left under it and is removed after the run. Runs 16 and 17 had 1 M4 end-of-line keepout violation between VDD and `_014129_` at (153.904, 159.591) um, which run 18's route edit clears | `signoff run` (routing) |
+| routing | no open, no short, the technology LEF's rules | passes in both revisions: 0 violations, opens and shorts, 1.702 m of wire. Runs 16 and 17 had 1 M4 end-of-line keepout violation between VDD and `_014129_` at (153.904, 159.591) um, which run 18's route edit cleared; run 19's route does not hold it, and the edit did not apply | `signoff run` (routing) |
 | static IR drop | at most 2% per rail | passes in both revisions | `signoff run` (ir) |
-| slew and capacitance | Liberty's and the SDC's limits | 691 pins over the slew limit at SS (288 at TT, 306 at FF), worst the scan-enable pins of the receive buffer's copied capture gates at 663 ps; 1 pin over its capacitance limit, `hold10484/Y` at 25.65 fF (open; run 14: 1,046 pins, capacitance passed; run 15: 243 pins) | `signoff run` (electrical) |
-| match to the RTL | as the sign-off limits give | passes; 181 of 84,455 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
-| clock slew at TT, port skew | at most 60 ps, 50 ps | 100 clock pins over the slew limit at TT, worst 104.4 ps at `u_rx_counters.low_sum[16]` (open; run 14: 370 pins, 132.0 ps; run 15: 61 pins, 124.8 ps); port skew passes | `signoff run` (clocks) |
-| equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power, SDC, constrained ports, exceptions, faults, goals | as the sign-off limits give | all pass; power 143.35 mW at TT over `test=workload` (an estimate: the SRAMs have no power view) | `signoff run` |
+| slew and capacitance | Liberty's and the SDC's limits | 645 pins over the slew limit at SS (208 at TT, 227 at FF), worst the scan-enable pins of the receive buffer's copied capture gates at 641.5 ps; 1 pin over its capacitance limit, `hold10123/Y` at 23.6 fF (open; run 14: 1,046 pins, capacitance passed; run 15: 243 pins; run 18: 691 pins) | `signoff run` (electrical) |
+| match to the RTL | as the sign-off limits give | passes; 185 of 84,455 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
+| clock slew at TT, port skew | at most 60 ps, 50 ps | 85 clock pins over the slew limit at TT, worst 130.3 ps at `u_rx_counters.low_sum[16]` (open; run 14: 370 pins, 132.0 ps; run 15: 61 pins, 124.8 ps; run 18: 100 pins, 104.4 ps); port skew passes | `signoff run` (clocks) |
+| equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power, SDC, constrained ports, exceptions, faults, goals | as the sign-off limits give | all pass; power 143.4 mW at TT over `test=workload` (an estimate: the SRAMs have no power view) | `signoff run` |
 | coverage | 90% of lines and branches | passes | `signoff run` (coverage) |
 | mutants | 85% of 30, 70% of 20 in control logic | passes; survivors 15, 29, 103 and 107 (below) | `signoff run` (mutants) |
 
@@ -104,10 +101,11 @@ needs, so CHANNELS stays at 5.
 
 ### What is open
 
-Each miss has had at least three attempts (runs 12 to 18). Run 18
-(`runs/run18.rst`) is the last full `make signoff`, on the flow of the
-commit handed over but not from an empty build folder; the records of
-runs 14 to 17 give the earlier steps.
+Each miss has had at least three attempts (runs 12 to 18). Run 19
+(`runs/run19.rst`) is the `make signoff` from an empty build folder on the
+flow of the commit handed over; run 18 (`runs/run18.rst`), the same flow
+on run 17's build folder, has the best setup and hold; the records of runs
+14 to 17 give the earlier steps.
 
 - Setup: run 13's -410.2 ps came from the transmit staging queue, whose
   flops the placer left in the receive channels; run 14 keeps them beside
@@ -134,8 +132,9 @@ runs 14 to 17 give the earlier steps.
   split them in a probe (`runs/run16.rst`). In the flow (run 17's first
   start), a maximum wire length of 100 um in the repair's first slew
   repair inserted 948 buffers and left the global routes at -346.4 ps
-  (run 16: -178.5 ps), so it was taken out again. Run 16 also has one pin
-  over its capacitance limit (`hold10484/Y`).
+  (run 16: -178.5 ps), so it was taken out again. Runs 16, 18 and 19 also have
+  one pin over its capacitance limit (a hold buffer's output: `hold10484/Y`
+  in run 18, `hold10123/Y` in run 19).
 - Clock tree, clock slew: the tree of runs 13 and 14 meets its placed
   targets and misses on extracted parasitics (run 14: 432.1 ps insertion
   and 166.1 ps skew at SS). Run 15 steps the leaf drivers up earlier
@@ -143,12 +142,11 @@ runs 14 to 17 give the earlier steps.
   run 16 has the same tree, routed again (100 clock pins over, worst
   104.4 ps). Feeding the registers inside the macro row from the strips
   above and below it is the next step (`runs/clock_tree.rst`).
-- A `make signoff` from an empty build folder on the flow handed over:
-  run 18 continued run 17's build folder. Run 19 started one after run
-  18's sign-off step (`runs/README.rst`).
 - The placement does not repeat: run 19's, from the same placement
   script and the same synthesized netlist as run 15's, orders the reset
-  copies' nets and pins otherwise, so every later stage differs. A likely
+  copies' nets and pins otherwise, so every later stage differs, and run
+  19 ends 55 ps slower than run 18 (-129.7 against -74.5 ps) with a tree
+  20 ps later (401.6 against 381.7 ps). A likely
   cause, not tested, is the order in which `flow/place_resets.tcl`
   removes each reset tree's buffers and nets (`lsort -unique` over object
   handles, whose text holds a memory address). Fixing it reruns every
@@ -182,18 +180,18 @@ mapping of every module that the patch leaves unchanged.
 
 | target | measured | run |
 |---|---|---|
-| bench, coverage, mutants on the patched RTL | pass | run 18, `signoff run signoff/yarra_tcm_eco.toml` |
+| bench, coverage, mutants on the patched RTL | pass | run 19, `signoff run signoff/yarra_tcm_eco.toml` |
 | the ECO bench on the base RTL | fails in `test=errors` at the first corrected unit, as it must | `runs/eco_bench.rst` |
-| cells added and moved | at most 200: 162 added, 0 moved, 27 removed (runs 16 and 17 the same) | run 18, `make eco` |
-| detailed route | none by the router's count after the route of every signal net (61,460 after the first pass, 0 after the nineteenth; run 16: 62,206 after the first) | run 18, `make eco` |
-| equivalence with the resynthesized patched RTL | passes | run 18, `signoff run` (equiv) |
-| match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 18, `signoff run` (rtl, frozen) |
-| setup, hold, slew | -82.7 ps at SS on 14 endpoints (TNS -0.35 ns), hold -5.7 ps at FF on 11, 665 slew pins at SS and one capacitance pin: the base's misses (open; run 16: -77.3 ps on 13, hold -6.3 ps, 670 pins) | run 18, `signoff run` |
-| DRC | passes (run 16: the base's V1.S.2 marker at (216.32, 157.31) um, which the route of every signal net kept) | run 18, `signoff run` (drc) |
-| LVS, gate-level simulation, placement, grid, crossings, corners, power, IR drop, SDC, ports, exceptions | pass | run 18, `signoff run` |
-| clock slew at TT | 96 clock pins over 60 ps, worst 107.4 ps: the base's tree (open; run 16: 94 pins) | run 18, `signoff run` (clocks) |
-| routing, goals (cells added plus moved at most 200) | pass | run 18, `signoff run` (routing, goals) |
-| reset-sim, scan-sim (27,241 flops), the frozen macros and grid | pass | run 16, `scripts/own_checks.sh` |
+| cells added and moved | at most 200: 162 added, 0 moved, 27 removed (runs 16 to 18 the same) | run 19, `make eco` |
+| detailed route | none by the router's count after the route of every signal net (60,768 after the first pass, 0 after its 27th iteration; run 18: 61,460 after the first) | run 19, `make eco` |
+| equivalence with the resynthesized patched RTL | passes | run 19, `signoff run` (equiv) |
+| match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 19, `signoff run` (rtl, frozen) |
+| setup, hold, slew | -127.3 ps at SS on 35 endpoints (TNS -0.75 ns), hold -11.8 ps at FF on 19, 633 slew pins at SS and one capacitance pin: the base's misses (open; run 18: -82.7 ps on 14, hold -5.7 ps, 665 pins; run 16: -77.3 ps on 13) | run 19, `signoff run` |
+| DRC | passes (run 16: the base's V1.S.2 marker at (216.32, 157.31) um, which the route of every signal net kept) | run 19, `signoff run` (drc) |
+| LVS, gate-level simulation, placement, grid, crossings, corners, power, IR drop, SDC, ports, exceptions | pass | run 19, `signoff run` |
+| clock slew at TT | 85 clock pins over 60 ps, worst 133.4 ps: the base's tree (open; run 18: 96 pins, 107.4 ps) | run 19, `signoff run` (clocks) |
+| routing, goals (cells added plus moved at most 200) | pass | run 19, `signoff run` (routing, goals) |
+| reset-sim, scan-sim (27,241 flops), the frozen macros and grid | pass | run 19, `scripts/own_checks.sh` |
 
 ## RTL freeze
 
@@ -266,7 +264,14 @@ routing (`runs/run17.rst`). Run 18 took the route edit 11 s, the route
 check 275 s (peak 22.1 GB), finishing, GDS and views 631 s, the ECO
 3,023 s (peak 27.6 GB) and its GDS and views 364 s, and its sign-off step
 about 2 hours 15 minutes (routing of the base, the last check, at
-8,045 s; `runs/run18.rst`).
+8,045 s; `runs/run18.rst`). Run 19, from an empty build folder, took
+synthesis 246 s, floorplan and grid 41 s, placement 536 s, clock tree and
+repair 412 s, global route 783 s, detailed route 3,466 s (peak 24.4 GB on
+14 threads), post-route repair 2,924 s (peak 30.0 GB), route edit and
+check 194 s, finishing, GDS and views 421 s, the ECO 2,491 s (peak
+27.5 GB) and its GDS and views 448 s, and its sign-off step about 2 hours
+16 minutes (routing of the base at 7,951 s, its faults 144 s after it;
+`runs/run19.rst`).
 
 ## Sign-off
 
