@@ -111,10 +111,38 @@ reset copies' nets are declared in another order, so every later stage
 differs from runs 15 to 18. The route that grew from it is slower at
 the end (-129.7 ps against run 18's -74.5 ps in the flow's final
 report), and it does not hold the VDD via-stack miss that route edit 1
-was drawn for, so the edit did not apply. The likely cause, not tested,
-is in ``flow/place_resets.tcl``: it removes each reset tree's buffers and
-nets in the order of ``lsort -unique`` over object handles, whose text
-holds a memory address.
+was drawn for, so the edit did not apply.
+
+The cause was probed after the run. ``flow/place_resets.tcl`` removes
+each reset tree's buffers and nets in the order of ``lsort -unique`` over
+object handles, whose text holds a memory address; the ids that the
+copies take next depend on that order. A probe script read run 19's
+``3_1_global_place.odb`` (byte-identical to run 15's, as are the floorplan
+and grid databases), sourced ``flow/place_staging.tcl`` and then either
+the committed reset script or a copy whose two loops take each object
+once in the order first found (a Tcl dict in place of ``lsort -unique``),
+and wrote every net's id and name and every instance's id, name and
+place. Each session ran alone, with two threads, in about a minute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset script
+     - sessions
+     - distinct dumps
+   * - as committed
+     - 3
+     - 3 (the first two differ in 109 lines, e.g. net 36077 is
+       ``u_rx_counters.rst_n_q_group4`` in one and
+       ``u_rx_counters.rst_n_q_copy4_qn`` in the other)
+   * - first-found order
+     - 4
+     - 1
+
+Every session added 61 reset register copies. The scan stitching, repair
+and legalization that follow in the placement stage were not probed. The
+fix changes the placement script, so it reruns every stage; it is not in
+the flow handed over, whose ``make signoff`` is this run.
 
 Sign-off
 --------

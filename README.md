@@ -146,11 +146,19 @@ on run 17's build folder, has the best setup and hold; the records of runs
   script and the same synthesized netlist as run 15's, orders the reset
   copies' nets and pins otherwise, so every later stage differs, and run
   19 ends 55 ps slower than run 18 (-129.7 against -74.5 ps) with a tree
-  20 ps later (401.6 against 381.7 ps). A likely
-  cause, not tested, is the order in which `flow/place_resets.tcl`
-  removes each reset tree's buffers and nets (`lsort -unique` over object
-  handles, whose text holds a memory address). Fixing it reruns every
-  stage (no attempt yet). The route edit's first edit is drawn for run
+  20 ps later (401.6 against 381.7 ps). The cause lies in
+  `flow/place_resets.tcl`, which removes each reset tree's buffers and
+  nets in the order of `lsort -unique` over object handles, whose text
+  holds a memory address, so the ids that the copies then take change from
+  one session to the next. A probe after run 19 (`runs/run19.rst`) ran
+  the staging and reset steps on run 19's global placement in separate
+  sessions: the script as committed gave three different net orders in
+  three sessions, and a copy that removes them in the order first found
+  gave the same dump of every net and instance (id, name, place) in four.
+  The later placement steps were not probed. The fix changes the
+  placement script and so reruns every stage; it is not in the flow
+  handed over, whose `make signoff` is run 19's.
+  The route edit's first edit is drawn for run
   18's route, so a rebuild applies it only where its miss recurs.
 - Closed in run 18 (both in `flow/route_edit.tcl`): the M4 end-of-line
   violation between VDD and `_014129_` of runs 16 and 17, where the
