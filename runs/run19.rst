@@ -221,6 +221,11 @@ test enable is tied low, an unreset output flop,
 a detoured macro clock pin, an SLVT share over the limit, an aspect
 ratio off the outline, a moved macro).
 
+After the sign-off step, ``signoff run signoff/yarra_tcm.toml --only drc
+--seed 2`` on this run's base GDS, in a folder of its own (1,568 s, four
+jobs): passes (3 of 3 items; the deck ran on another 128 of the die's 640
+windows).
+
 The layout picture (``make picture-final``, ``yarra_tcm_final.png``) is
 drawn from this run's final DEF.
 

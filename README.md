@@ -67,7 +67,7 @@ placement.
 | size | about 50,000 placed instances (estimate) | 118,245 cells at synthesis; size passes | `signoff run` (size) |
 | global-route overflow at the 0.25 derate | none | 1 (M6) after the global-route repair (run 15: 4; run 14: 2); 4 in the post-route repair's global route (run 18: 2) | flow reports |
 | detailed routing | no violation | none by the router's count, in the route (0 after its 58th iteration) and in the route from scratch after the repair (V1 keepouts from run 17); the router's checker over the die finds no signal net against a supply net (726 markers between signal nets, mostly end-of-line keepouts, which sign-off's routing check, reading the same rules, does not report; their cause is not found) | flow reports |
-| DRC | no violation beyond a stock block's | passes in both revisions on the deck's default draw of windows; in run 18, for the base, on a second draw too (`--seed 2`, `signoff run --only drc`), which in run 17 found 2 markers of M7.W.3 on the 64 nm `core_clk` pin that the route edit now draws at 32 nm. The final routes keep the router's V1 cuts 23 nm from the cells' off-grid V1 cuts (from run 17; run 16: 1 marker of V1.S.2; run 14: 2 markers of M4.W.3 on the double-width trunk) | `signoff run` (drc) |
+| DRC | no violation beyond a stock block's | passes in both revisions on the deck's default draw of windows, and for the base on a second draw too (`--seed 2`, `signoff run --only drc` on run 19's GDS, and in run 18), which in run 17 found 2 markers of M7.W.3 on the 64 nm `core_clk` pin that the route edit now draws at 32 nm. The final routes keep the router's V1 cuts 23 nm from the cells' off-grid V1 cuts (from run 17; run 16: 1 marker of V1.S.2; run 14: 2 markers of M4.W.3 on the double-width trunk) | `signoff run` (drc) |
 | LVS | every pin on its net | passes | `signoff run` (lvs) |
 | routing | no open, no short, the technology LEF's rules | passes in both revisions: 0 violations, opens and shorts, 1.702 m of wire. Runs 16 and 17 had 1 M4 end-of-line keepout violation between VDD and `_014129_` at (153.904, 159.591) um, which run 18's route edit cleared; run 19's route does not hold it, and the edit did not apply | `signoff run` (routing) |
 | static IR drop | at most 2% per rail | passes in both revisions | `signoff run` (ir) |
