@@ -626,6 +626,11 @@ module tcm_gmp_mapper #(
         end
     end
 
+    // The word registers take the reset at the ready outputs' edge: a request
+    // in flight when rst_n falls is not answered (rst_n is the reset
+    // synchronizer's output, which falls with the pin)
+    wire f2_answer = f2_valid && rst_n;
+
     always @(posedge clk) begin
         if (!rst_n_q) begin
             line_tx_valid <= 1'b0;
@@ -636,10 +641,10 @@ module tcm_gmp_mapper #(
             evt_cm_channel <= 3'd0;
             evt_cm_amount <= 10'd0;
         end else begin
-            line_tx_valid <= f2_valid;
+            line_tx_valid <= f2_answer;
             line_tx_channel <= f2_channel;
-            line_tx_sof <= f2_valid && f2_sof;
-            line_tx_cm <= f2_valid ? f2_cm : 10'd0;
+            line_tx_sof <= f2_answer && f2_sof;
+            line_tx_cm <= f2_answer ? f2_cm : 10'd0;
             evt_cm_valid <= f2_valid && f2_sof && f2_good;
             evt_cm_channel <= f2_channel;
             evt_cm_amount <= f2_cm;

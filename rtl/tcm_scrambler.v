@@ -178,12 +178,15 @@ module tcm_scrambler #(
         .gclk        (output_clk)
     );
 
+    // The valid register takes the reset at the ready outputs' edge: a group
+    // in flight when rst_n falls is not delivered (rst_n is the reset
+    // synchronizer's output, which falls with the pin)
     always @(posedge clk) begin
         if (!rst_n_q) begin
             client_rx_valid <= 1'b0;
             client_rx_channel <= 3'd0;
         end else begin
-            client_rx_valid <= partial_valid;
+            client_rx_valid <= partial_valid && rst_n;
             if (partial_valid)
                 client_rx_channel <= partial_channel;
         end
