@@ -166,6 +166,8 @@ model-check:
 # Continuous integration
 ci: lint model-check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
+	$(MAKE) eco-rtl
+	signoff run signoff/$(DESIGN)_eco.toml --only design,bench -j 8 --out build/signoff_ci_eco
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb -j 8 --out build/signoff_early
 	$(MAKE) check-floorplan

@@ -348,6 +348,9 @@ make ci
 
 It lints the RTL, runs the model's self-test and lock check, runs
 `signoff run signoff/yarra_tcm.toml --only lock,design,bench,coverage,mutants`,
+writes the ECO revision's sources with `make eco-rtl` (which fails when
+either ECO patch no longer applies at fuzz 0) and runs
+`signoff run signoff/yarra_tcm_eco.toml --only design,bench` on them,
 builds the design through placement, runs `signoff run --early` on the placed
 database, and runs the floorplan and scan check and its fault demonstration.
 `.ci/run` installs what is missing and calls it.
