@@ -23,7 +23,7 @@ tree and the power grid.
      - built by
    * - base
      - the frozen RTL in ``rtl/`` and its layout; a unit whose flag parity
-       fails is replaced by error control blocks
+       fails becomes two error groups
      - ``make gds views`` (``build/yarra_tcm/``)
    * - ECO
      - the base layout with one functional change on the receive read path:

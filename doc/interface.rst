@@ -140,7 +140,8 @@ There is no back-pressure.
 A channel whose reader has not started, or that is not in lock, receives groups
 of eight local fault blocks. A channel locks after 32 consecutive units that
 pass the check of Line format and loses lock after 3 consecutive failing units.
-In lock, a unit that fails its check is replaced by error control blocks. When
+In lock, a unit whose parity fails becomes two error groups, and a body that is
+not well formed becomes one error group. When
 the channel's buffer region reaches a water mark, the reader skips one unit or
 inserts an error unit, and both count as slips.
 
@@ -198,7 +199,8 @@ sampled while ``line_tx_ready`` is low are not answered, and neither are
 requests still in flight when a core reset is asserted. Each channel has 476
 slots per OPU3 frame and the framer marks the first with
 ``line_tx_req_sof``. The framer may give one channel slots in consecutive
-cycles. A request with an invalid tag is answered with an all-zero word.
+cycles. A request with an invalid tag is answered with an all-zero word, and
+``line_tx_cm`` 0.
 
 The Cm that leaves with the first word of frame i is the number of data words
 in frame i + 1 of that channel, and the framer carries it in the frame overhead
@@ -240,8 +242,8 @@ Line receive (east edge, lower half)
 The framer delivers all 476 words of each frame, stuff included, in order,
 and gives with the first word the Cm that the far end announced for that frame.
 Words of a channel are ignored until its first ``line_rx_sof`` after a core
-reset. Words with an invalid tag, and words sampled during a core reset, are
-dropped.
+reset. A word is taken when ``line_rx_valid`` is high, its tag is valid and
+``line_tx_ready`` is high, and is dropped otherwise.
 
 Rate report (north edge)
 ------------------------
@@ -316,22 +318,33 @@ APB (north edge)
      - error, valid with ``apb_pready``
 
 The slave is an APB3 target. Each access crosses to the core domain and back,
-so it takes several wait states.
+so it takes several wait states. The slave launches an access only after it has
+seen the previous access's ``xack`` low, so an access whose setup phase directly
+follows the end of the previous access takes one cycle more.
 
 .. list-table::
    :header-rows: 1
 
    * - access
      - ``apb_clk`` cycles, setup included
+     - setup directly after the previous access
    * - register read or write
      - 1 + 4
+     - 1 + 5
    * - counter low word
      - 1 + 5 to 6
+     - 1 + 6 to 7
    * - counter high word
      - 1 + 4
+     - 1 + 5
+   * - access to an unlisted address, or write to a read-only address
+     - 1 + 4, with ``apb_pslverr``
+     - 1 + 5, with ``apb_pslverr``
    * - first access after ``apb_rst_n`` rises
      - about 8 wait states
+     -
    * - while the core is in reset or its counter clear sweep runs
+     - 1 + 1, with ``apb_pslverr``
      - 1 + 1, with ``apb_pslverr``
 
 While the core is in reset or its counter clear sweep has not finished, every
@@ -513,7 +526,9 @@ an address that is not listed, and a write to a read-only address, ends with
 
 Counter address a is 8 x slot + channel, with slot 0 to 3 and channel 0 to 7,
 so a runs from 0 to 31. The high word returns the snapshot that the last low
-word read of the same bank took, so you read a counter low word first. Counters
+word read of the same bank took, so you read a counter low word first. A high
+word reads zero until the first low word read of its bank after a core reset.
+Counters
 are 46 bits wide, count up from zero after a core reset, wrap, and are never
 cleared by a read. Channels 5 to 7 of a bank (``CHANNELS`` to 7 in general)
 read zero. ``TX_CM`` and ``RX_RATE`` of channels ``CHANNELS`` to 7 (0x034 to
@@ -586,6 +601,9 @@ reset low for at least 60 ns with both clocks running (6 ``apb_clk`` cycles and
 A core reset clears the datapaths, buffer pointers, pre-counters and registers,
 and then runs a 32-cycle clear sweep of both counter macros. ``client_tx_ready``
 and ``line_tx_ready`` rise when the core leaves reset, and APB accesses succeed
-again once the sweep has finished. ``line_tx_valid`` and ``client_rx_valid``
-are low while the core is in reset. An APB reset alone aborts the access in
+again once the sweep has finished. From the first ``core_clk`` edge that
+samples ``core_rst_n`` low (the first edge after it falls, or the second when
+it falls within that edge's setup time), ``client_tx_ready``, ``line_tx_ready``,
+``line_tx_valid`` and ``client_rx_valid`` are low, and no request in flight is
+answered. An APB reset alone aborts the access in
 flight and leaves the core running.

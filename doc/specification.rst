@@ -297,12 +297,12 @@ Transmit path
 Pipeline and latency
 ^^^^^^^^^^^^^^^^^^^^
 
-A group accepted at the west edge passes the ingress register, the
-descrambler, the classify and type-map stage, the sort crossbar and the staging
-queue, and is then written to its channel's region as one row. The latency up
-to the staging queue is fixed, and a body waits in the queue only while the
-mapper reads. The descrambler's state is the last 58 received bits of the
-channel, so it has no feedback loop.
+A group accepted at the west edge passes the ingress register, the descrambler,
+the classify and type-map stage, the sort crossbar and the staging queue, and
+is then written to its channel's region as one row. The latency up to the
+staging queue is fixed, and a body waits in the queue only while the mapper
+reads. The descrambler's state is the last 58 received bits of the channel,
+zero after a core reset, so it has no feedback loop.
 
 The mapper is driven by requests. For a request sampled on rising edge n the
 word is driven from the output register loaded on edge n + 8, always. Between
@@ -558,12 +558,15 @@ control bytes. Any position may start the list.
      - delivered
 
 Lock needs 32 consecutive passes and is lost after 3 consecutive failing units,
-after which hunting resumes one bit later. While the channel is not locked,
-each release returns a local-fault group and the stream is still consumed at
-the pace of the releases. In lock, a body that is delivered goes to the
-untranscoder, and each unit that is not a failing unit counts in receive slot
-0. A parity failure counts in receive slot 1 only in lock, because a hunt fails
-parity at most false offsets.
+after which hunting resumes one bit later. Lock is gained or lost when a unit
+has been judged, after its body 2. The unit that completes the 32 passes
+therefore still gives two local-fault groups and is not counted in slot 0, and
+the unit that is the third failure in lock is still handled as in lock. While
+the channel is not locked, each release returns a local-fault group and the
+stream is still consumed at the pace of the releases. In lock, a body that is
+delivered goes to the untranscoder, and each unit that is not a failing unit
+counts in receive slot 0. A parity failure counts in receive slot 1 only in
+lock, because a hunt fails parity at most false offsets.
 
 A body whose first control block is not at position 0 is legal and common (a
 group D D D T I I I I gives a list that starts at position 3), so the check
@@ -639,14 +642,18 @@ true one.
 Water marks
 ^^^^^^^^^^^
 
-At each unit boundary the reader compares its region's fill with two marks.
-At R - 6 rows or more it skips one whole unit (1027 bits) without output. At 6
-rows or fewer it inserts one error unit (two error groups) without consuming
-the stream. Each is a slip and is counted in receive slot 2, in hunt and in
-lock. Skipping and inserting whole units keeps the unit alignment, which row
-drops would break because 512 and 1027 are coprime. A skip still reads the two
-rows that it passes, because the body after it is descrambled from the last 58
-bits of the skipped unit.
+At each unit boundary the reader compares its region's fill with two marks. The
+fill is the number of the region's rows that have been written whole and not
+yet read from the buffer. A row stops counting when the reader reads it, for a
+body, a header step or a skip. At R - 6 rows or more the reader skips one whole
+unit (1027 bits) without output. At 6 rows or fewer it inserts one error unit
+(two error groups) without consuming the stream. While the channel is not
+locked, an inserted unit gives two local-fault groups. Each is a slip and is
+counted in receive slot 2, in hunt and in lock. A slip is not a judged unit, so
+it leaves the pass and failure counts unchanged. Skipping and inserting whole
+units keeps the unit alignment, which row drops would break because 512 and
+1027 are coprime. A skip still reads the two rows that it passes, because the
+body after it is descrambled from the last 58 bits of the skipped unit.
 
 The margin of 6 rows covers the fill movement that the reader cannot see
 between two decisions:
@@ -658,8 +665,9 @@ between two decisions:
      - rows
    * - a row lands whole when its second word arrives
      - 1
-   * - the reader's current row stays counted until the reader leaves it
-     - 1
+   * - a row leaves the count when the reader reads it, so no row that the
+       reader holds is counted
+     - 0
    * - up to 3 due groups of the channel (1.5 units of stream) can be pending
        in the pacer
      - 3
@@ -668,11 +676,12 @@ between two decisions:
        writer can complete one more row
      - 1
    * - total
-     - 6
+     - 5
 
-The same terms apply in the other direction at the low mark, so the fill stays
-between 1 and R - 1 rows. Between the marks the pacer has R - 12 rows to work
-in, 39 at five channels and 30 at six, with its target R/2 in the middle.
+The same terms apply in the other direction at the low mark. The total leaves
+one row of the margin spare, so the fill stays between 1 and R - 1 rows.
+Between the marks the pacer has R - 12 rows to work in, 39 at five channels and
+30 at six, with its target R/2 in the middle.
 
 Untranscoder and scrambler
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -912,21 +921,27 @@ Resets
 through their own ``tcm_reset_sync`` (``u_core_reset_sync``,
 ``u_apb_reset_sync``). Each unit retimes its ``rst_n`` once in its first
 register (``rst_n_q``, which has no reset) and uses ``rst_n_q`` as the
-synchronous reset of all its flops. Only ``tcm_reset_sync`` has asynchronous
-reset flops, so all other flops map to the ASAP7 scan flop SDFH. The memories
-are not cleared. Their contents become unreachable when the pointers reset,
-and the counter macros are cleared by the sweep.
+synchronous reset of all its flops. The registers of ``line_tx_valid``,
+``line_tx_sof``, ``line_tx_cm`` and ``client_rx_valid`` also load their next
+value ANDed with ``rst_n`` itself, so they fall at the edge at which
+``rst_n_q`` falls and no request or group in flight leaves after the ready
+outputs have fallen. Only ``tcm_reset_sync`` has asynchronous reset flops, so
+all other flops map to the ASAP7 scan flop SDFH. The memories are not cleared.
+Their contents become unreachable when the pointers reset, and the counter
+macros are cleared by the sweep.
 
 In the layout, a ``rst_n_q`` that more than 128 cells read is copied after
-global placement: its loads are split by place into groups of at most 48,
-the register keeps the first group and a copy (``rst_n_q_copyN``, with the
-same D, clock and scan enable) drives each other group from the group's
-centre. Every copy takes the same value on the same edge, so the behaviour
-at the ports is unchanged, and each copy is a scan flop in a chain. The
-receive delineator's reset reached 655 loads across the south strip from
-one register, through about 900 ps of buffered wire to the farthest of its
-copied clock gates' enables (run 14), which the copies cut to one group's
-span.
+global placement: its loads are split by place into groups of at most 48, the
+register keeps the first group and a copy (``rst_n_q_copyN``, with the same D,
+clock and scan enable) drives each other group from the group's centre. At the
+release, which is synchronous, every copy takes the same value on the same
+edge. At the assertion the copies sample the reset synchronizer's output, which
+falls asynchronously, so a fall within an edge's setup time can reach two
+copies one edge apart. At the ports ``client_tx_ready`` and ``line_tx_ready``
+can then fall one cycle apart. Each copy is a scan flop in a chain. The receive
+delineator's reset reached 655 loads across the south strip from one register,
+through about 900 ps of buffered wire to the farthest of its copied clock
+gates' enables (run 14), which the copies cut to one group's span.
 
 .. list-table::
    :header-rows: 1
