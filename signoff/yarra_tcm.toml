@@ -78,3 +78,10 @@ to_ns = "measure_end_ns"
 [[fault]]
 patch = "tests/faults/early_code_defined.patch"
 fails = "bench"
+
+# Output valid registers that took the core reset one edge after the ready
+# outputs passed the bench while its reset checks began four edges into a
+# reset; test=resets now drops resets one edge before a slot answer
+[[fault]]
+patch = "tests/faults/reset_answer_late.patch"
+fails = "bench"

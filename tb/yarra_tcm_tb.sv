@@ -14,6 +14,7 @@ module yarra_tcm_tb;
     localparam int APB_WAIT_LIMIT = 60;
     localparam int FRAME_CYCLES = 3035;
     localparam int UNDERRUN_SLACK = 64;
+    localparam int ANSWER_RESETS = 12;
     localparam longint TWO_32 = 64'h1_0000_0000;
 
     // Content of a client or far-end source
@@ -411,6 +412,8 @@ module yarra_tcm_tb;
     longint release_cycle;
     bit     ready_pending;
     int     ready_latency;
+    realtime reset_fall_time;
+    int     reset_check_edge;
 
     // ------------------------------------------------------------------
     // Clocks
@@ -690,7 +693,8 @@ module yarra_tcm_tb;
             client_tx_channel = 3'(channel);
             client_tx_data = scrambled;
             client_last[channel] = cycle + 1;
-            if (client_tx_ready)
+            // The edge that takes the reset discards the group, although client_tx_ready still reads high
+            if (client_tx_ready && !core_in_reset)
                 tx_accept(channel, scrambled);
             if (client_quota[channel] > 0) begin
                 client_quota[channel]--;
@@ -1321,8 +1325,11 @@ module yarra_tcm_tb;
                            line_tx_valid, ring_valid[index]));
             return;
         end
-        if (!line_tx_valid)
+        if (!line_tx_valid) begin
+            if (line_tx_sof || line_tx_cm != 0)
+                fail($sformatf("line_tx_sof %0d and line_tx_cm %0d while line_tx_valid is low", line_tx_sof, line_tx_cm));
             return;
+        end
         if (int'(line_tx_channel) != ring_channel[index] || line_tx_sof != ring_sof[index]) begin
             fail($sformatf("line_tx answers channel %0d sof %0d for a request of channel %0d sof %0d",
                            line_tx_channel, line_tx_sof, ring_channel[index], ring_sof[index]));
@@ -1694,6 +1701,8 @@ module yarra_tcm_tb;
             if (!core_in_reset) begin
                 core_in_reset = 1'b1;
                 core_reset_bench();
+                // Check from the edge just gone if the reset fell a tenth of a cycle or more before it, else from the next
+                reset_check_edge = ($realtime - reset_fall_time >= 0.6 * core_period) ? 1 : 2;
             end
             reset_low_cycles++;
         end else if (core_in_reset) begin
@@ -1703,11 +1712,13 @@ module yarra_tcm_tb;
             ready_pending = 1'b1;
         end
 
-        if (checks_on && core_in_reset && reset_low_cycles >= 4) begin
+        if (checks_on && core_in_reset && reset_low_cycles >= reset_check_edge) begin
             if (client_tx_ready || line_tx_ready)
                 fail("client_tx_ready or line_tx_ready is high during a core reset");
             if (line_tx_valid || client_rx_valid)
                 fail("line_tx_valid or client_rx_valid is high during a core reset");
+            if (line_tx_sof || line_tx_cm != 0)
+                fail("line_tx_sof or line_tx_cm is set during a core reset");
         end
 
         if (checks_on && !core_in_reset) begin
@@ -1991,6 +2002,7 @@ module yarra_tcm_tb;
     // Start every run from both resets with idle ports
     task automatic bench_reset();
         logic [31:0] data;
+        reset_fall_time = $realtime;
         core_rst_n = 1'b0;
         apb_rst_n = 1'b0;
         #100;
@@ -2011,8 +2023,10 @@ module yarra_tcm_tb;
 
     // Core reset of a given length, optionally with the APB reset
     task automatic pulse_reset(input bit core, input bit apb, input real length_ns);
-        if (core)
+        if (core) begin
+            reset_fall_time = $realtime;
             core_rst_n = 1'b0;
+        end
         if (apb)
             apb_rst_n = 1'b0;
         #(length_ns);
@@ -2736,6 +2750,90 @@ module yarra_tcm_tb;
         apb_access(1'b0, 12'h000, 32'h0, data, error, waits, aborted);
     endtask
 
+    // Wait for an edge whose next edge but one loads the answer to a request, optionally a frame start
+    task automatic wait_answer_edge(input bit want_sof, input int limit);
+        int index;
+        bit found;
+        found = 1'b0;
+        for (int i = 0; i < limit && !found; i++) begin
+            @(negedge core_clk);
+            index = int'(cycle - 6) & 15;
+            found = ring_valid[index] && (!want_sof || ring_sof[index]);
+        end
+    endtask
+
+    // A 60 ns core reset that falls just after an edge, checked at every edge that samples it low
+    task automatic reset_after_edge(input int pulse, output bit answer_due, output bit sof_due, output bit group_due);
+        int index;
+        int answer_channel;
+        int group_channel;
+        int bad_edges;
+        longint fall_edge;
+        scrambler_t rx_state [TAGS];
+        group_t data_before;
+        logic [2:0] channel_before;
+        logic [585:0] coded;
+
+        // Read the answer due at the first edge after the fall from the request ring
+        index = int'(cycle - 6) & 15;
+        answer_due = ring_valid[index];
+        sof_due = ring_valid[index] && ring_sof[index];
+        answer_channel = ring_channel[index];
+        @(posedge core_clk);
+        #(core_period / 10.0);
+        fall_edge = cycle + 1;
+
+        // Keep the receive scrambler states, with the group of the edge just gone, which the monitor will not see
+        for (int c = 0; c < TAGS; c++)
+            rx_state[c] = rx_descrambler[c];
+        if (client_rx_valid && int'(client_rx_channel) < channels) begin
+            coded = scramble_group(rx_state[client_rx_channel], client_rx_data, 1'b1);
+            rx_state[client_rx_channel] = coded[585:528];
+        end
+        data_before = client_rx_data;
+        channel_before = client_rx_channel;
+
+        group_due = 1'b0;
+        group_channel = -1;
+        bad_edges = 0;
+        fork
+            pulse_reset(1'b1, 1'b0, 60.0);
+            begin
+                @(negedge core_clk);
+                forever begin
+                    @(negedge core_clk);
+                    if (core_rst_n)
+                        break;
+
+                    // A group loaded at the first edge changes client_rx_channel or client_rx_data and descrambles
+                    // to valid blocks. The data alone can repeat, because every channel's scrambler restarts from
+                    // zero at a reset and the groups of the first frames are all local fault.
+                    if (cycle == fall_edge && {client_rx_channel, client_rx_data} != {channel_before, data_before}
+                        && int'(client_rx_channel) < channels) begin
+                        group_channel = int'(client_rx_channel);
+                        coded = scramble_group(rx_state[group_channel], client_rx_data, 1'b1);
+                        group_due = invalid_blocks(coded[527:0]) == 0;
+                    end
+
+                    if (line_tx_valid || client_rx_valid || client_tx_ready || line_tx_ready || line_tx_sof
+                        || line_tx_cm != 0) begin
+                        bad_edges++;
+                        fail($sformatf("core reset %0d, edge %0d after the fall: line_tx_valid %0d sof %0d cm %0d, client_rx_valid %0d, client_tx_ready %0d, line_tx_ready %0d",
+                                       pulse, cycle - fall_edge + 1, line_tx_valid, line_tx_sof, line_tx_cm,
+                                       client_rx_valid, client_tx_ready, line_tx_ready));
+                    end
+                end
+            end
+        join
+
+        note($sformatf("core reset %0d fell after edge %0d: %s, %s, %0d edges in reset with an output set",
+                       pulse, fall_edge - 1,
+                       answer_due ? $sformatf("slot answer of channel %0d due (sof %0d)", answer_channel, sof_due)
+                                  : "no slot answer due",
+                       group_due ? $sformatf("group of channel %0d loaded", group_channel) : "no group loaded",
+                       bad_edges));
+    endtask
+
     task automatic run_resets();
         logic [31:0] data;
         bit error;
@@ -2745,6 +2843,12 @@ module yarra_tcm_tb;
         longint count_after;
         longint length;
         logic [31:0] value;
+        bit answer_due;
+        bit sof_due;
+        bit group_due;
+        int answer_resets;
+        int sof_resets;
+        int group_resets;
 
         bench_reset();
         compare_all(1'b1);
@@ -2895,6 +2999,43 @@ module yarra_tcm_tb;
         start_loop_traffic(CALENDAR_OPU);
         wait_synced(0, 3 * FRAME_CYCLES, "after the reset series");
         wait_synced(CLIENT_QUEUE, 1000, "after the reset series, end to end");
+        check_error_register();
+
+        // Core resets in traffic that fall just after an edge whose next edge loads a slot answer
+        note($sformatf("%0d core resets in traffic, each falling one edge before a slot answer", ANSWER_RESETS));
+        tx_allow_drops = 1'b1;
+        for (int c = 0; c < channels; c++)
+            compare_enable[CLIENT_QUEUE + c] = 1'b0;
+        answer_resets = 0;
+        sof_resets = 0;
+        group_resets = 0;
+        for (int pulse = 0; pulse < ANSWER_RESETS; pulse++) begin
+            // Alternate resets in synchronized traffic with resets in the frames just after a reset
+            if (pulse % 2 == 0) begin
+                if (pulse > 0)
+                    wait_synced(0, 4 * FRAME_CYCLES, $sformatf("before core reset %0d", pulse));
+                wait_cycles(rand_below(500));
+            end else
+                wait_cycles(200 + rand_below(FRAME_CYCLES));
+            wait_answer_edge(pulse % 3 == 2, (pulse % 3 == 2) ? 2 * FRAME_CYCLES : 64);
+            reset_after_edge(pulse, answer_due, sof_due, group_due);
+            answer_resets += answer_due;
+            sof_resets += sof_due;
+            group_resets += group_due;
+            wait_core_ready(100);
+            check_after_core_reset(32'h0);
+        end
+        note($sformatf("of %0d core resets, %0d had a slot answer due at the first edge after the fall (%0d with sof), %0d a group",
+                       ANSWER_RESETS, answer_resets, sof_resets, group_resets));
+        if (answer_resets == 0)
+            fail("no core reset fell with a slot answer due at the first edge after the fall");
+        if (sof_resets == 0)
+            fail("no core reset fell with a frame start answer due at the first edge after the fall");
+        if (group_resets == 0)
+            fail("no core reset fell with a receive group due at the first edge after the fall");
+        wait_synced(0, 4 * FRAME_CYCLES, "after the resets at answer edges");
+        for (int c = 0; c < channels; c++)
+            expect_counter(0, 2, c, tx_drops[c], "units dropped");
         check_error_register();
         summary();
     endtask
@@ -3515,6 +3656,8 @@ module yarra_tcm_tb;
         release_cycle = 0;
         ready_pending = 1'b0;
         ready_latency = 0;
+        reset_fall_time = 0.0;
+        reset_check_edge = 1;
         client_tx_valid = 1'b0;
         client_tx_channel = '0;
         client_tx_data = '0;
