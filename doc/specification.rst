@@ -1538,6 +1538,9 @@ review.
    * - ``test=resets``
      - each reset alone and together at 60 ns, from random start states and
        in each cycle of an APB transfer, access in the first cycle after each
+       reset; 12 core resets falling just after an edge whose next edge loads
+       a slot answer (some of them frame starts, some with a receive group
+       due), with every output checked from the first edge that samples the
        reset
    * - ``test=apb``
      - all registers, error responses, counters with reads meeting flushes,
