@@ -3,19 +3,19 @@ yarra_tcm,bench_client_gbps,206.21
 yarra_tcm,bench_cycles,33220
 yarra_tcm,bench_measure_end_ns,29200
 yarra_tcm,bench_measure_start_ns,9200
-yarra_tcm,cell_area_um2,21519.5
+yarra_tcm,cell_area_um2,21415.1
 yarra_tcm,core_area_um2,59128.9
 yarra_tcm,die_area_um2,61308.9
-yarra_tcm,excepted_endpoints,490
+yarra_tcm,excepted_endpoints,502
 yarra_tcm,exceptions,10
-yarra_tcm,hold_slack_ns,-0.012488
+yarra_tcm,hold_slack_ns,-0.015435
 yarra_tcm,max_delays_ns,1
 yarra_tcm,period_ns,1
-yarra_tcm,power_mw,143.4
-yarra_tcm,setup_slack_ns,-0.129684
-yarra_tcm,synth_cells,118245
-yarra_tcm,timed_endpoints,115492
-yarra_tcm,wire_length_um,1.70207e+06
+yarra_tcm,power_mw,142.086
+yarra_tcm,setup_slack_ns,-0.074736
+yarra_tcm,synth_cells,118233
+yarra_tcm,timed_endpoints,115378
+yarra_tcm,wire_length_um,1.67177e+06
 yarra_tcm_eco,bench_client_gbps,206.21
 yarra_tcm_eco,bench_cycles,33220
 yarra_tcm_eco,bench_measure_end_ns,29200

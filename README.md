@@ -10,7 +10,7 @@ time-shared datapath serves each direction, with four 256x128 SRAMs per
 direction and two 32x46 counter SRAMs. The block is implemented flat in ASAP7
 at 1.0 GHz.
 
-![Finished layout of run 19, the make signoff from an empty build folder on the flow of the commit handed over](runs/yarra_tcm_final.png)
+![Finished layout of run 20, the build from an empty build folder of the commit handed over](runs/yarra_tcm_final.png)
 
 ## Release run
 
@@ -27,54 +27,60 @@ open: setup, hold, slew and clock slew) and SIGNOFF OPEN for
 checks pass except the clock tree (open). Every miss is listed in
 `signoff/pending` with its best figure and cause.
 
-**The commit handed over carries the flow of run 19, a
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder**
-(`runs/run19.rst`). It did not fit one session: the first part ran
-synthesis to the detailed route, and the second, on the same build folder,
-resumed it from the post-route repair (make redid only the stages that
-had not ended) through both revisions' `signoff run` and the own checks.
-The clone's commits during the run (8586516, 8d05b91, 1ad0866) change
-nothing that a stage reads before it ran, and the commit handed over adds
-only this run's records. Its record is `runs/signoff.csv`. Both
-`yarra_tcm` and `yarra_tcm_eco` give SIGNOFF OPEN (open: setup, hold,
-slew and clock slew); DRC, LVS, routing, IR drop and every other check
-pass in both. The own checks pass except the clock tree (open). **The
-block is not signed off.** Every miss stands in `signoff/pending` with its
-best figure, which for setup and hold is run 18's (the same flow on run
-17's build folder): a rebuild places otherwise (What is open), and run
-19's route is 55 ps slower. Release 1.0 stays commit 9c2bc1c.
+**The commit handed over carries the RTL of commit aa5b82b** (the output
+valid registers take a core reset at the ready outputs' edge) **and the
+flow of run 19, which run 20 built from an empty build folder**
+(`runs/run20.rst`). Make ran every stage of both revisions; the clone's
+later commits (up to 05d3e67) change no stage input. The sign-off step
+ran as the two `signoff run ... -j 4 --record` commands of
+`make signoff`'s recipe, each started by hand (the base's beside the ECO
+stage, because the whole run takes about six and a half hours), and the own
+checks ran as `scripts/own_checks.sh` and `make own-check-faults`.
+`make signoff` as one command has not run on this RTL. `yarra_tcm` gives SIGNOFF OPEN (25 passed; open: setup,
+hold, slew and clock slew); DRC, LVS, routing, IR drop and every other check
+pass, and its record is the `yarra_tcm` rows of `runs/signoff.csv`. The ECO
+revision's sign-off run had not ended when this commit was written: of its
+checks, 15 had passed (equivalence, the frozen base, gate-level simulation
+and mutants among them) and slack and electrical were open on the base's
+misses; routing, DRC, LVS, IR drop, crossings, clocks, SDC, ports,
+exceptions, macros, faults and goals had not reported. Its rows of
+`runs/signoff.csv` are still run 19's. The own checks pass except the clock tree (open). **The block
+is not signed off.** Every miss stands in `signoff/pending` with the
+figure of run 20 and the best before the mend. Release 1.0 stays commit
+9c2bc1c, whose RTL answers a request in flight at a core reset's first
+edge.
 
 ## Targets and results
 
-Figures below come from run 19, the `make signoff` from an empty build
-folder on the flow of the commit handed over, unless they name another run
-(CHANNELS = 5). Sign-off figures are from `signoff run` in that run, own
-checks from `scripts/own_checks.sh` in the same run. Runs 16 to 18 share
-one netlist and clock tree; run 19 shares their synthesis, but not their
-placement.
+Figures below come from run 20, the build of the commit handed over from an
+empty build folder, unless they name another run (CHANNELS = 5). Sign-off
+figures are from the base's `signoff run` in that run, own checks from
+`scripts/own_checks.sh` on the same build folder. Runs 19 and earlier ran on
+the RTL before the mend of aa5b82b; runs 16 to 18 share one netlist and
+clock tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -129.7 ps on 37 of 56,862 endpoints (TNS -0.86 ns), `u_tx_buffer.head[0]` through the transmit staging select to `u_tx_buffer.ram_wdata` (open; best run 18: -74.5 ps on 8, TNS -0.25 ns; run 14, release 1.0: -131.2 ps on 211; run 15: -289.1 ps on 131) | `signoff run` |
-| hold at FF, 8 ps uncertainty | no negative slack | -12.5 ps on 19 endpoints, `u_transcoder.body_data` to the staging queue (open; run 18: -7.7 ps on 11; run 14: -4.2 ps on 3; run 15: -3.5 ps on 5) | `signoff run` |
+| setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -74.7 ps on 18 of 56,805 endpoints (TNS -0.53 ns), `u_transcoder.body_channel[1]` to the enable of a copied clock gate of `u_tx_buffer.g_entry[2]` (open; before the mend: run 18 -74.5 ps on 8, run 19 -129.7 ps on 37, run 14, release 1.0, -131.2 ps on 211) | `signoff run` |
+| hold at FF, 8 ps uncertainty | no negative slack | -15.4 ps on 22 endpoints (TNS -0.07 ns), `u_descrambler.plain_data[259]` to `u_transcoder.t1_slot[251]` (open; run 18: -7.7 ps on 11; run 19: -12.5 ps on 19; run 14: -4.2 ps on 3) | `signoff run` |
 | client throughput, five clients | at least 206.0 Gb/s | 206.21 Gb/s (bench 16 of 16) | `signoff run` (bench) |
-| clock insertion delay | at most 350 ps at SS | 401.6 ps at SS, at `u_transcoder.body_data[86]` (open; run 14: 432.1 ps; run 15: 375.7 ps; runs 16 to 18, the same tree: 381.7 ps) | `make clock-report` |
-| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 141.6 ps at SS, 139.0 ps at TT, 140.6 ps at FF; the macro pins lie within the window (open; run 14: 166.1, 144.9 and 142.5 ps; run 15: 116.1, 108.1 and 106.7 ps; run 18: 121.0, 114.5 and 114.2 ps) | `make clock-report` |
-| SLVT share | at most 32% of cells | 14.64% of logic cells (19,100 of 130,467) | `make slvt-share` |
+| clock insertion delay | at most 350 ps at SS | 371.9 ps at SS, at `u_rx_buffer.rd_data[411]` (open; run 15: 375.7 ps; run 19: 401.6 ps; run 14: 432.1 ps) | `make clock-report` |
+| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 114.4 ps at SS, 109.7 ps at TT, 109.5 ps at FF, from `u_tx_counters.rd_data[2]`; the macro pins lie within the window (open; run 15: 116.1, 108.1 and 106.7 ps; run 19: 141.6, 139.0 and 140.6 ps; run 14: 166.1, 144.9 and 142.5 ps) | `make clock-report` |
+| SLVT share | at most 32% of cells | 14.50% of logic cells (18,771 of 129,418) | `make slvt-share` |
 | outline | 1.6:1 from 52% starting utilization | 1.6000:1, 52.02%, die 313.200 x 195.750 um as `signoff/outline.toml` | `make outline-check` |
-| scan | 16 chains, 0 to 14 within 5% | 16 chains; a pattern shifts through all 27,240 flops (27,241 in the ECO revision) (the placement put 1,810 or 1,811 flops in chains 0 to 14 and 87 in chain 15) | `make scan-sim` |
+| scan | 16 chains, 0 to 14 within 5% | 16 chains; a pattern shifts through all 27,240 flops (27,241 in the ECO revision); chains 0 to 14 hold 1,810 or 1,811 flops and chain 15 87 | `make scan-sim` |
 | four-state reset | no output unknown after reset | passes, 16 outputs known | `make reset-sim` |
-| size | about 50,000 placed instances (estimate) | 118,245 cells at synthesis; size passes | `signoff run` (size) |
-| global-route overflow at the 0.25 derate | none | 1 (M6) after the global-route repair (run 15: 4; run 14: 2); 4 in the post-route repair's global route (run 18: 2) | flow reports |
-| detailed routing | no violation | none by the router's count, in the route (0 after its 58th iteration) and in the route from scratch after the repair (V1 keepouts from run 17); the router's checker over the die finds no signal net against a supply net (726 markers between signal nets, mostly end-of-line keepouts, which sign-off's routing check, reading the same rules, does not report; their cause is not found) | flow reports |
-| DRC | no violation beyond a stock block's | passes in both revisions on the deck's default draw of windows, and for the base on a second draw too (`--seed 2`, `signoff run --only drc` on run 19's GDS, and in run 18), which in run 17 found 2 markers of M7.W.3 on the 64 nm `core_clk` pin that the route edit now draws at 32 nm. The final routes keep the router's V1 cuts 23 nm from the cells' off-grid V1 cuts (from run 17; run 16: 1 marker of V1.S.2; run 14: 2 markers of M4.W.3 on the double-width trunk) | `signoff run` (drc) |
+| size | about 50,000 placed instances (estimate) | 118,233 cells at synthesis; size passes | `signoff run` (size) |
+| global-route overflow at the 0.25 derate | none | 11 (7 on M4, 4 on M6) after the global-route repair (run 19: 1); none in the post-route repair's global route (run 19: 4) | flow reports |
+| detailed routing | no violation | none by the router's count, in the route (0 after its 51st iteration) and in the route from scratch after the repair (0 after its 12th); the router's checker over the die finds no signal net against a supply net (879 markers between signal nets, which sign-off's routing check does not report; their cause is not found) | flow reports |
+| DRC | no violation beyond a stock block's | passes on the deck's default draw of windows (128 of 640). A second draw (`--seed 2`) was not run on run 20's GDS; on run 19's and run 18's it passed, and in run 17 it found 2 markers of M7.W.3 on the 64 nm `core_clk` pin that the route edit now draws at 32 nm | `signoff run` (drc) |
 | LVS | every pin on its net | passes | `signoff run` (lvs) |
-| routing | no open, no short, the technology LEF's rules | passes in both revisions: 0 violations, opens and shorts, 1.702 m of wire. Runs 16 and 17 had 1 M4 end-of-line keepout violation between VDD and `_014129_` at (153.904, 159.591) um, which run 18's route edit cleared; run 19's route does not hold it, and the edit did not apply | `signoff run` (routing) |
-| static IR drop | at most 2% per rail | passes in both revisions | `signoff run` (ir) |
-| slew and capacitance | Liberty's and the SDC's limits | 645 pins over the slew limit at SS (208 at TT, 227 at FF), worst the scan-enable pins of the receive buffer's copied capture gates at 641.5 ps; 1 pin over its capacitance limit, `hold10123/Y` at 23.6 fF (open; run 14: 1,046 pins, capacitance passed; run 15: 243 pins; run 18: 691 pins) | `signoff run` (electrical) |
-| match to the RTL | as the sign-off limits give | passes; 185 of 84,455 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
-| clock slew at TT, port skew | at most 60 ps, 50 ps | 85 clock pins over the slew limit at TT, worst 130.3 ps at `u_rx_counters.low_sum[16]` (open; run 14: 370 pins, 132.0 ps; run 15: 61 pins, 124.8 ps; run 18: 100 pins, 104.4 ps); port skew passes | `signoff run` (clocks) |
-| equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power, SDC, constrained ports, exceptions, faults, goals | as the sign-off limits give | all pass; power 143.4 mW at TT over `test=workload` (an estimate: the SRAMs have no power view) | `signoff run` |
+| routing | no open, no short, the technology LEF's rules | passes: 0 violations, opens and shorts, 1.672 m of wire (the ECO revision's run 20 check had not reported) | `signoff run` (routing) |
+| static IR drop | at most 2% per rail | passes | `signoff run` (ir) |
+| slew and capacitance | Liberty's and the SDC's limits | 637 pins over the slew limit at SS (225 at TT, 266 at FF), worst the scan-enable pins of the receive buffer's copied capture gates at 549.7 ps; no pin over its capacitance limit (open; run 15: 243 pins; run 19: 645 pins and one capacitance pin) | `signoff run` (electrical) |
+| match to the RTL | as the sign-off limits give | passes; 183 of 84,476 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
+| clock slew at TT, port skew | at most 60 ps, 50 ps | 88 clock pins over the slew limit at TT, worst 120.6 ps at `u_tx_buffer.g_entry[4].data[479]` (open; run 15: 61 pins, 124.8 ps; run 19: 85 pins, 130.3 ps; run 14: 370 pins, 132.0 ps); port skew passes | `signoff run` (clocks) |
+| equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power, SDC, constrained ports, exceptions, faults, goals | as the sign-off limits give | all pass; power 142.1 mW at TT over `test=workload` (an estimate: the SRAMs have no power view); faults: both project faults caught by the bench | `signoff run` |
 | coverage | 90% of lines and branches | passes | `signoff run` (coverage) |
 | mutants | 85% of 30, 70% of 20 in control logic | passes; survivors 15, 29, 103 and 107 (below) | `signoff run` (mutants) |
 
@@ -101,11 +107,15 @@ needs, so CHANNELS stays at 5.
 
 ### What is open
 
-Each miss has had at least three attempts (runs 12 to 18). Run 19
-(`runs/run19.rst`) is the `make signoff` from an empty build folder on the
-flow of the commit handed over; run 18 (`runs/run18.rst`), the same flow
-on run 17's build folder, has the best setup and hold; the records of runs
-14 to 17 give the earlier steps.
+Each miss has had at least three attempts (runs 12 to 18). Run 20
+(`runs/run20.rst`) builds the commit handed over, with the output reset
+mend, from an empty build folder on the flow of run 19, and has the best
+clock tree; run 19 (`runs/run19.rst`) is the `make signoff` from an empty
+build folder on the RTL before the mend; run 18 (`runs/run18.rst`), the
+same flow on run 17's build folder, has the best setup and hold; the
+records of runs 14 to 17 give the earlier steps. Run 20's setup (-74.7 ps)
+lies within 0.2 ps of run 18's, on another path, and its hold (-15.4 ps)
+is the worst since the release.
 
 - Setup: run 13's -410.2 ps came from the transmit staging queue, whose
   flops the placer left in the receive channels; run 14 keeps them beside
@@ -156,10 +166,12 @@ on run 17's build folder, has the best setup and hold; the records of runs
   three sessions, and a copy that removes them in the order first found
   gave the same dump of every net and instance (id, name, place) in four.
   The later placement steps were not probed. The fix changes the
-  placement script and so reruns every stage; it is not in the flow
-  handed over, whose `make signoff` is run 19's.
-  The route edit's first edit is drawn for run
-  18's route, so a rebuild applies it only where its miss recurs.
+  placement script; it is not in the flow handed over, which run 20
+  built again from an empty build folder with the script as committed.
+  The route edit's first edit is drawn for run 18's route, so a rebuild
+  applies it only where its miss recurs; neither run 19's nor run 20's
+  route holds it. It stays in `flow/route_edit.tcl`, in the `route_check`
+  stage, and applied as drawn in run 18, at commit 8586516.
 - Closed in run 18 (both in `flow/route_edit.tcl`): the M4 end-of-line
   violation between VDD and `_014129_` of runs 16 and 17, where the
   router's patch carried a line end that another net's corner pushed west
@@ -188,26 +200,33 @@ mapping of every module that the patch leaves unchanged.
 
 | target | measured | run |
 |---|---|---|
-| bench, coverage, mutants on the patched RTL | pass | run 19, `signoff run signoff/yarra_tcm_eco.toml` |
+Run 20's ECO sign-off run (`signoff run signoff/yarra_tcm_eco.toml -j 4
+--record`, from 15:39) had not ended when these figures were written; a
+check that had not reported is listed as such.
+
+| target | measured | run |
+|---|---|---|
+| bench, coverage on the patched RTL | pass (mutants: pass, survivors the base's four under the patched RTL's numbers 15, 29, 104 and 108) | run 20, `signoff run signoff/yarra_tcm_eco.toml` |
 | the ECO bench on the base RTL | fails in `test=errors` at the first corrected unit, as it must | `runs/eco_bench.rst` |
-| cells added and moved | at most 200: 162 added, 0 moved, 27 removed (runs 16 to 18 the same) | run 19, `make eco` |
-| detailed route | none by the router's count after the route of every signal net (60,768 after the first pass, 0 after its 27th iteration; run 18: 61,460 after the first) | run 19, `make eco` |
-| equivalence with the resynthesized patched RTL | passes | run 19, `signoff run` (equiv) |
-| match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 19, `signoff run` (rtl, frozen) |
-| setup, hold, slew | -127.3 ps at SS on 35 endpoints (TNS -0.75 ns), hold -11.8 ps at FF on 19, 633 slew pins at SS and one capacitance pin: the base's misses (open; run 18: -82.7 ps on 14, hold -5.7 ps, 665 pins; run 16: -77.3 ps on 13) | run 19, `signoff run` |
-| DRC | passes (run 16: the base's V1.S.2 marker at (216.32, 157.31) um, which the route of every signal net kept) | run 19, `signoff run` (drc) |
-| LVS, gate-level simulation, placement, grid, crossings, corners, power, IR drop, SDC, ports, exceptions | pass | run 19, `signoff run` |
-| clock slew at TT | 85 clock pins over 60 ps, worst 133.4 ps: the base's tree (open; run 18: 96 pins, 107.4 ps) | run 19, `signoff run` (clocks) |
-| routing, goals (cells added plus moved at most 200) | pass | run 19, `signoff run` (routing, goals) |
-| reset-sim, scan-sim (27,241 flops), the frozen macros and grid | pass | run 19, `scripts/own_checks.sh` |
+| cells added and moved | at most 200: 162 added, 0 moved, 27 removed (runs 16 to 19 the same) | run 20, `make eco` |
+| detailed route | none by the router's count after the route of every signal net (60,326 after the first pass, 0 after its 18th iteration; run 19: 60,768 after the first) | run 20, `make eco` |
+| equivalence with the resynthesized patched RTL | passes | run 20, `signoff run` (equiv) |
+| match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 20, `signoff run` (rtl, frozen) |
+| setup, hold, slew | -65.8 ps at SS on 12 endpoints (TNS -0.37 ns), hold -16.4 ps at FF on 25 (TNS -0.09 ns), 631 slew pins at SS, no capacitance pin: the base's misses (open; before the mend, run 19: -127.3 ps on 35, hold -11.8 ps, 633 pins; run 18: -82.7 ps on 14) | run 20, `signoff run` |
+| placement, grid, corners, parasitics, power, size, structure | pass | run 20, `signoff run` |
+| routing, DRC, LVS, IR drop, crossings, clocks, SDC, ports, exceptions, macros, faults, goals | not reported when these figures were written (run 19's revision passed all but clocks: 85 clock pins over 60 ps, worst 133.4 ps) | run 20, `signoff run` |
+| reset-sim, scan-sim (27,241 flops), the frozen macros and grid | pass | run 20, `scripts/own_checks.sh` |
 
 ## RTL freeze
 
 The RTL is frozen at commit 26c3308, the last commit that changed `rtl/`.
 From then on an RTL change needs a reason from a report, the review table or
-a failing test. One such change followed: the receive reader takes body 2's
+a failing test. Two such changes followed: the receive reader takes body 2's
 first type code early, which the ECO revision needs (commit 974b6dc, with its
-review in `doc/design_review.rst`). The frozen synthesized netlist, counted with every flop as
+review in `doc/design_review.rst`), and the output valid registers take a
+core reset at the edge at which the ready outputs show it, so that no
+request in flight is answered (commit aa5b82b, for the reset phase of
+`test=resets` that failed before it). The frozen synthesized netlist, counted with every flop as
 the SDFH it becomes (19,358 um2), and the ten macros (11,372 um2) fill 52% of
 a 1.6:1 core at this outline, which `signoff/outline.toml` fixes and the
 floorplan uses:
@@ -279,7 +298,14 @@ repair 412 s, global route 783 s, detailed route 3,466 s (peak 24.4 GB on
 check 194 s, finishing, GDS and views 421 s, the ECO 2,491 s (peak
 27.5 GB) and its GDS and views 448 s, and its sign-off step about 2 hours
 16 minutes (routing of the base at 7,951 s, its faults 144 s after it;
-`runs/run19.rst`).
+`runs/run19.rst`). Run 20, from an empty build folder, took synthesis
+241 s, floorplan and grid 26 s, placement 656 s, clock tree and repair
+437 s, global route 923 s, detailed route 4,337 s (peak 24.3 GB on 14
+threads, beside a CI run for half an hour), post-route repair 4,095 s
+(peak 29.8 GB), route edit and check 321 s, finishing, GDS and views
+649 s, the ECO 3,563 s (peak 27.3 GB, beside the base's sign-off run) and
+its GDS and views 353 s: about 4 hours 27 minutes from the start to the
+ECO's synthesis (`runs/run20.rst`). Its base sign-off run took 6,852 s at four jobs, beside the ECO stage for its first hour (routing, the last long check, at 6,684 s), and the own checks with their faults 1,233 s.
 
 ## Sign-off
 
