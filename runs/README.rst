@@ -191,8 +191,8 @@ each run that changed the flow.
      - 60,603 after the first pass, 0 after its 58th iteration; after the repair's route, 0 after its 23rd; the router's checker over the die finds no signal net against a supply net (726 markers); sign-off's routing check finds no violation
      - 21,520 (signoff figure)
      - run19.rst
-   * - 20, commit aa5b82b (the output reset mend) to 05d3e67: run 19's flow from an empty build folder
-     - every stage of both revisions by make from an empty build folder; the two ``signoff run ... --record`` of ``make signoff``'s recipe started by hand (``yarra_tcm`` OPEN on slack, clocks and electrical; ``yarra_tcm_eco`` not ended when recorded), and the own checks
+   * - 20, commit aa5b82b (the output reset mend) to 78bab32: run 19's flow from an empty build folder
+     - every stage of both revisions by make from an empty build folder, with the two ``signoff run ... --record`` of ``make signoff``'s recipe started by hand; then ``make signoff SIGNOFF_ARGS=--record`` as one command on the kept build folder at 78bab32, which ran only the sign-off step: both revisions OPEN on slack, clocks and electrical, and the own checks pass but for the clock tree
      - +79.3 ps (placement); +41.1 ps (after the tree); -86.1 ps (global route); -110.9 ps (extracted, before repair); -64.8 ps (repair's estimate); -74.7 ps, TNS -0.53 ns, 18 endpoints (final, extracted; sign-off)
      -
      - +4.0 ps (after the tree); -4.7 ps (global route); -9.2 ps (extracted, before repair); +1.9 ps (repair's estimate); -15.4 ps on 22 endpoints (sign-off)

@@ -4,7 +4,10 @@ Run 20: the output reset mend, from an empty build folder
 Run 20 builds both revisions from an empty build folder after the RTL mend
 of commit aa5b82b, in a clone of its own at eight threads (detailed routes
 at fourteen). It started as ``make signoff SIGNOFF_ARGS=--record``; the
-sign-off step then ran by hand (How it ran).
+sign-off step then ran by hand (How it ran). On 2026-12-27
+``make signoff SIGNOFF_ARGS=--record`` ran again as one command on the kept
+build folder, at commit 78bab32, and redid only the sign-off step
+(Sign-off, make signoff on the kept build folder).
 
 Cause and fix
 -------------
@@ -135,22 +138,40 @@ would not run twice; the ECO's
 15:39. It had not ended when this record was written (16:45): 15 of
 its checks had passed and slack and electrical were open, while routing,
 DRC, LVS, IR drop, crossings, clocks, SDC, ports, exceptions, macros,
-faults and goals had not reported. The session's end stops it, so the
-ECO revision's run 20 sign-off is not complete, and its rows of
-``runs/signoff.csv`` are still run 19's.
+faults and goals had not reported. The session's end stopped it.
+
+make signoff on the kept build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2026-12-27 the clone took commit 78bab32 (run records, README and the
+reason text of ``signoff/pending``; no stage input changed) and ran
+``make signoff SIGNOFF_ARGS=--record`` as one command on the kept build
+folder, from 17:23:36. Make found every stage up to date by its input
+checksums and ran only the sign-off recipe: both ``signoff run ... -j 4
+--record`` side by side (the base's ended after 6,280 s of routing, the
+ECO's after 6,208 s; both done at 19:10:51), then
+``scripts/own_checks.sh`` and ``make own-check-faults``. Make ended with
+exit status 0 after 2 h 4 min 44 s (7,484 s; peak resident memory of one
+process 20.2 GB). The base's figures equal those of the hand-started run
+above in every row of ``runs/signoff.csv``; the ECO revision's rows come
+from this run.
 
 .. list-table::
    :header-rows: 1
 
    * - revision
      - verdict
-   * - ``yarra_tcm``
+   * - ``yarra_tcm``, hand-started
      - SIGNOFF OPEN, 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record (17 figures written to ``runs/signoff.csv``)
-   * - ``yarra_tcm_eco``
+   * - ``yarra_tcm_eco``, hand-started
      - not ended; 15 passed (size, structure, bench, design, coverage, frozen, equiv, placement, power, parasitics, corners, grid, rtl, gatesim, mutants), open: slack, electrical
+   * - ``yarra_tcm``, ``make signoff``
+     - SIGNOFF OPEN, 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   * - ``yarra_tcm_eco``, ``make signoff``
+     - SIGNOFF OPEN, 25 passed; open: slack, clocks, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record (18 figures written to ``runs/signoff.csv``); routing, DRC, LVS, IR drop, crossings, SDC, ports, exceptions, macros and goals pass
 
-Figures (the check lines, and ``runs/signoff.csv`` for the base), against
-run 19's on the RTL before the mend:
+Figures (the check lines of ``make signoff``'s two runs, and
+``runs/signoff.csv``), against run 19's on the RTL before the mend:
 
 .. list-table::
    :header-rows: 1
@@ -183,11 +204,11 @@ run 19's on the RTL before the mend:
    * - clock slew at TT
      - 88 of 27,244 pins over 60 ps, worst 120.6 ps at
        ``u_tx_buffer.g_entry[4].data[479]``
-     - not reported
+     - 87 of 27,245, worst 120.2 ps, the same pin
      - 85 pins, worst 130.3 ps
    * - cell area, wire, power at TT
      - 21,415.1 um2, 1.672 m, 142.1 mW
-     - not reported (power passed)
+     - 21,430.4 um2, 1.675 m, 142.1 mW
      - 21,519.5 um2, 1.702 m, 143.4 mW
 
 Own checks (``bash scripts/own_checks.sh`` on the build folder, 15:39 to
@@ -203,9 +224,14 @@ These are the best clock tree figures so far (run 15: 375.7 ps and
 116.1/108.1/106.7 ps). The ECO revision's reset_sim, scan_sim (27,241
 flops) and frozen check pass. The summary line is "OWN CHECKS PASS or
 OPEN" (clock_tree open under its pending row), and each own check then
-failed on its faulty copy, as it must.
+failed on its faulty copy, as it must. ``make signoff``'s own checks on
+the kept build folder gave the same figures and the same summary line,
+and each own check again failed on its faulty copy (19:10:51 to 19:28:20,
+1,049 s with the faults).
 
-No second DRC draw (``--seed 2``) was run on this run's GDS.
+A second DRC draw, ``signoff run signoff/yarra_tcm.toml --only drc --seed 2
+-j 4`` in its own ``--out`` folder, ran on the base's GDS after
+``make signoff`` (1,058 s): it passes on the 128 of the 640 windows that seed 2 draws.
 
 The layout picture (``make picture-final``, ``yarra_tcm_final.png``) is
 drawn from this run's final DEF.

@@ -20,17 +20,17 @@ yarra_tcm_eco,bench_client_gbps,206.21
 yarra_tcm_eco,bench_cycles,33220
 yarra_tcm_eco,bench_measure_end_ns,29200
 yarra_tcm_eco,bench_measure_start_ns,9200
-yarra_tcm_eco,cell_area_um2,21534.8
+yarra_tcm_eco,cell_area_um2,21430.4
 yarra_tcm_eco,core_area_um2,59128.9
 yarra_tcm_eco,die_area_um2,61308.9
 yarra_tcm_eco,eco_cells,162
-yarra_tcm_eco,excepted_endpoints,490
+yarra_tcm_eco,excepted_endpoints,502
 yarra_tcm_eco,exceptions,10
-yarra_tcm_eco,hold_slack_ns,-0.011817
+yarra_tcm_eco,hold_slack_ns,-0.016387
 yarra_tcm_eco,max_delays_ns,1
 yarra_tcm_eco,period_ns,1
-yarra_tcm_eco,power_mw,143.473
-yarra_tcm_eco,setup_slack_ns,-0.127321
-yarra_tcm_eco,synth_cells,118247
-yarra_tcm_eco,timed_endpoints,115506
-yarra_tcm_eco,wire_length_um,1.70708e+06
+yarra_tcm_eco,power_mw,142.141
+yarra_tcm_eco,setup_slack_ns,-0.065846
+yarra_tcm_eco,synth_cells,118235
+yarra_tcm_eco,timed_endpoints,115392
+yarra_tcm_eco,wire_length_um,1.67514e+06

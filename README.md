@@ -30,32 +30,27 @@ checks pass except the clock tree (open). Every miss is listed in
 **The commit handed over carries the RTL of commit aa5b82b** (the output
 valid registers take a core reset at the ready outputs' edge) **and the
 flow of run 19, which run 20 built from an empty build folder**
-(`runs/run20.rst`). Make ran every stage of both revisions; the clone's
-later commits (up to 05d3e67) change no stage input. The sign-off step
-ran as the two `signoff run ... -j 4 --record` commands of
-`make signoff`'s recipe, each started by hand (the base's beside the ECO
-stage, because the whole run takes about six and a half hours), and the own
-checks ran as `scripts/own_checks.sh` and `make own-check-faults`.
-`make signoff` as one command has not run on this RTL. `yarra_tcm` gives SIGNOFF OPEN (25 passed; open: setup,
-hold, slew and clock slew); DRC, LVS, routing, IR drop and every other check
-pass, and its record is the `yarra_tcm` rows of `runs/signoff.csv`. The ECO
-revision's sign-off run had not ended when this commit was written: of its
-checks, 15 had passed (equivalence, the frozen base, gate-level simulation
-and mutants among them) and slack and electrical were open on the base's
-misses; routing, DRC, LVS, IR drop, crossings, clocks, SDC, ports,
-exceptions, macros, faults and goals had not reported. Its rows of
-`runs/signoff.csv` are still run 19's. The own checks pass except the clock tree (open). **The block
-is not signed off.** Every miss stands in `signoff/pending` with the
-figure of run 20 and the best before the mend. Release 1.0 stays commit
-9c2bc1c, whose RTL answers a request in flight at a core reset's first
-edge.
+(`runs/run20.rst`). Make ran every stage of both revisions. On that build
+folder, `make signoff SIGNOFF_ARGS=--record` then ran as one command at
+commit 78bab32 and, with every stage up to date by its input checksums,
+redid only the sign-off step: both `signoff run` commands, the own checks
+and their faults, in 2 h 5 min, exit status 0. Later commits change only
+run records, this README and the reason text of `signoff/pending`.
+`yarra_tcm` and `yarra_tcm_eco` each give SIGNOFF OPEN (25 passed; open:
+setup, hold, slew and clock slew); DRC, LVS, routing, IR drop, equivalence
+and every other check pass for both, and their record is
+`runs/signoff.csv`. The own checks pass except the clock tree (open).
+**The block is not signed off.** Every miss stands in `signoff/pending`
+with the figure of run 20 and the best before the mend. Release 1.0 stays
+commit 9c2bc1c, whose RTL answers a request in flight at a core reset's
+first edge.
 
 ## Targets and results
 
 Figures below come from run 20, the build of the commit handed over from an
 empty build folder, unless they name another run (CHANNELS = 5). Sign-off
-figures are from the base's `signoff run` in that run, own checks from
-`scripts/own_checks.sh` on the same build folder. Runs 19 and earlier ran on
+figures are from the base's `signoff run` in `make signoff` on that build
+folder, own checks from its `scripts/own_checks.sh`. Runs 19 and earlier ran on
 the RTL before the mend of aa5b82b; runs 16 to 18 share one netlist and
 clock tree.
 
@@ -73,9 +68,9 @@ clock tree.
 | size | about 50,000 placed instances (estimate) | 118,233 cells at synthesis; size passes | `signoff run` (size) |
 | global-route overflow at the 0.25 derate | none | 11 (7 on M4, 4 on M6) after the global-route repair (run 19: 1); none in the post-route repair's global route (run 19: 4) | flow reports |
 | detailed routing | no violation | none by the router's count, in the route (0 after its 51st iteration) and in the route from scratch after the repair (0 after its 12th); the router's checker over the die finds no signal net against a supply net (879 markers between signal nets, which sign-off's routing check does not report; their cause is not found) | flow reports |
-| DRC | no violation beyond a stock block's | passes on the deck's default draw of windows (128 of 640). A second draw (`--seed 2`) was not run on run 20's GDS; on run 19's and run 18's it passed, and in run 17 it found 2 markers of M7.W.3 on the 64 nm `core_clk` pin that the route edit now draws at 32 nm | `signoff run` (drc) |
+| DRC | no violation beyond a stock block's | passes on the deck's default draw of windows (128 of 640), and on a second draw (`signoff run ... --only drc --seed 2`, 1,058 s) of run 20's GDS; on run 19's and run 18's the second draw passed too, and in run 17 it found 2 markers of M7.W.3 on the 64 nm `core_clk` pin that the route edit now draws at 32 nm | `signoff run` (drc) |
 | LVS | every pin on its net | passes | `signoff run` (lvs) |
-| routing | no open, no short, the technology LEF's rules | passes: 0 violations, opens and shorts, 1.672 m of wire (the ECO revision's run 20 check had not reported) | `signoff run` (routing) |
+| routing | no open, no short, the technology LEF's rules | passes: 0 violations, opens and shorts, 1.672 m of wire (the ECO revision: passes, 1.675 m) | `signoff run` (routing) |
 | static IR drop | at most 2% per rail | passes | `signoff run` (ir) |
 | slew and capacitance | Liberty's and the SDC's limits | 637 pins over the slew limit at SS (225 at TT, 266 at FF), worst the scan-enable pins of the receive buffer's copied capture gates at 549.7 ps; no pin over its capacitance limit (open; run 15: 243 pins; run 19: 645 pins and one capacitance pin) | `signoff run` (electrical) |
 | match to the RTL | as the sign-off limits give | passes; 183 of 84,476 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
@@ -198,11 +193,9 @@ move (run 13's trial, `runs/eco_bench.rst`). `flow/eco_synth.tcl`
 synthesizes the patched RTL for the equivalence proof and keeps the base
 mapping of every module that the patch leaves unchanged.
 
-| target | measured | run |
-|---|---|---|
-Run 20's ECO sign-off run (`signoff run signoff/yarra_tcm_eco.toml -j 4
---record`, from 15:39) had not ended when these figures were written; a
-check that had not reported is listed as such.
+Figures come from run 20's `make signoff` on the kept build folder
+(`signoff run signoff/yarra_tcm_eco.toml -j 4 --record` and
+`scripts/own_checks.sh`), unless they name `make eco`.
 
 | target | measured | run |
 |---|---|---|
@@ -213,8 +206,9 @@ check that had not reported is listed as such.
 | equivalence with the resynthesized patched RTL | passes | run 20, `signoff run` (equiv) |
 | match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 20, `signoff run` (rtl, frozen) |
 | setup, hold, slew | -65.8 ps at SS on 12 endpoints (TNS -0.37 ns), hold -16.4 ps at FF on 25 (TNS -0.09 ns), 631 slew pins at SS, no capacitance pin: the base's misses (open; before the mend, run 19: -127.3 ps on 35, hold -11.8 ps, 633 pins; run 18: -82.7 ps on 14) | run 20, `signoff run` |
-| placement, grid, corners, parasitics, power, size, structure | pass | run 20, `signoff run` |
-| routing, DRC, LVS, IR drop, crossings, clocks, SDC, ports, exceptions, macros, faults, goals | not reported when these figures were written (run 19's revision passed all but clocks: 85 clock pins over 60 ps, worst 133.4 ps) | run 20, `signoff run` |
+| placement, grid, corners, parasitics, power, size, structure | pass (power 142.1 mW at TT) | run 20, `signoff run` |
+| routing, DRC, LVS, IR drop, crossings, SDC, ports, exceptions, macros, goals | pass (routing: 1.675 m of wire) | run 20, `signoff run` |
+| clock slew at TT | 87 of 27,245 clock pins over 60 ps, worst 120.2 ps at `u_tx_buffer.g_entry[4].data[479]`: the base's tree, unchanged by the ECO (open; run 19's revision: 85 pins, worst 133.4 ps) | run 20, `signoff run` (clocks) |
 | reset-sim, scan-sim (27,241 flops), the frozen macros and grid | pass | run 20, `scripts/own_checks.sh` |
 
 ## RTL freeze
@@ -305,7 +299,7 @@ threads, beside a CI run for half an hour), post-route repair 4,095 s
 (peak 29.8 GB), route edit and check 321 s, finishing, GDS and views
 649 s, the ECO 3,563 s (peak 27.3 GB, beside the base's sign-off run) and
 its GDS and views 353 s: about 4 hours 27 minutes from the start to the
-ECO's synthesis (`runs/run20.rst`). Its base sign-off run took 6,852 s at four jobs, beside the ECO stage for its first hour (routing, the last long check, at 6,684 s), and the own checks with their faults 1,233 s.
+ECO's synthesis (`runs/run20.rst`). Its base sign-off run took 6,852 s at four jobs, beside the ECO stage for its first hour (routing, the last long check, at 6,684 s), and the own checks with their faults 1,233 s. `make signoff` on its kept build folder then took 7,484 s: the two sign-off runs side by side 6,435 s (routing of the base at 6,280 s), the own checks with their faults 1,049 s.
 
 ## Sign-off
 
