@@ -231,7 +231,9 @@ and each own check again failed on its faulty copy (19:10:51 to 19:28:20,
 
 A second DRC draw, ``signoff run signoff/yarra_tcm.toml --only drc --seed 2
 -j 4`` in its own ``--out`` folder, ran on the base's GDS after
-``make signoff`` (1,058 s): it passes on the 128 of the 640 windows that seed 2 draws.
+``make signoff`` (1,058 s): it passes on the 128 of the 640 windows that
+seed 2 draws. The same draw of the ECO revision's GDS
+(``signoff/yarra_tcm_eco.toml``, 1,055 s) passes too.
 
 The layout picture (``make picture-final``, ``yarra_tcm_final.png``) is
 drawn from this run's final DEF.

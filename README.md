@@ -207,7 +207,7 @@ Figures come from run 20's `make signoff` on the kept build folder
 | match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 20, `signoff run` (rtl, frozen) |
 | setup, hold, slew | -65.8 ps at SS on 12 endpoints (TNS -0.37 ns), hold -16.4 ps at FF on 25 (TNS -0.09 ns), 631 slew pins at SS, no capacitance pin: the base's misses (open; before the mend, run 19: -127.3 ps on 35, hold -11.8 ps, 633 pins; run 18: -82.7 ps on 14) | run 20, `signoff run` |
 | placement, grid, corners, parasitics, power, size, structure | pass (power 142.1 mW at TT) | run 20, `signoff run` |
-| routing, DRC, LVS, IR drop, crossings, SDC, ports, exceptions, macros, goals | pass (routing: 1.675 m of wire) | run 20, `signoff run` |
+| routing, DRC, LVS, IR drop, crossings, SDC, ports, exceptions, macros, goals | pass (routing: 1.675 m of wire; DRC also on a second draw, `--only drc --seed 2`, 1,055 s) | run 20, `signoff run` |
 | clock slew at TT | 87 of 27,245 clock pins over 60 ps, worst 120.2 ps at `u_tx_buffer.g_entry[4].data[479]`: the base's tree, unchanged by the ECO (open; run 19's revision: 85 pins, worst 133.4 ps) | run 20, `signoff run` (clocks) |
 | reset-sim, scan-sim (27,241 flops), the frozen macros and grid | pass | run 20, `scripts/own_checks.sh` |
 
