@@ -21,7 +21,7 @@ TIMED = /usr/bin/time -f "$(1) %e s, %M kB" -a -o $(REPORTS)/runtime.rpt
 
 FLOW_SCRIPTS := flow/settings.tcl flow/kit.tcl constraints/func.sdc constraints/common.sdc
 
-.PHONY: model-check synth floorplan pdn place cts global_route route route_repair route_check finish gds views signoff own-checks own-check-faults picture picture-final cts_probe lint ci check-floorplan check-floorplan-fault clean FORCE
+.PHONY: model-check synth floorplan pdn place cts global_route route route_repair route_check route_eco route_hold finish gds views signoff own-checks own-check-faults picture picture-final cts_probe lint ci check-floorplan check-floorplan-fault clean FORCE
 
 # Stage inputs. A stage reruns when the content of its inputs changes, not
 # their dates, so a fresh checkout beside a kept build folder rebuilds nothing
@@ -36,6 +36,8 @@ GLOBAL_ROUTE_INPUTS := flow/route.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 ROUTE_INPUTS := flow/detail_route.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 ROUTE_REPAIR_INPUTS := flow/route_repair.tcl flow/route_fix.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 ROUTE_CHECK_INPUTS := flow/route_edit.tcl flow/route_check.tcl flow/route_fix.tcl flow/route_settings.tcl flow/settings.tcl
+ROUTE_ECO_INPUTS := flow/route_eco.tcl flow/route_fix.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
+ROUTE_HOLD_INPUTS := flow/route_hold.tcl flow/route_fix.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 FINISH_INPUTS := flow/finish.tcl flow/route_settings.tcl $(CORNER_SCRIPTS)
 GDS_INPUTS := flow/stream.py
 
@@ -104,18 +106,31 @@ route_repair: $(BUILD)/5_3_route_repair.odb
 $(BUILD)/5_3_route_repair.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/route_repair.md5
 	$(call TIMED,route_repair) env $(STAGE_ENV) $(ROUTE_ENV) $(OPENROAD) flow/route_repair.tcl | tee $(LOGS)/5_3_route_repair.log
 
-# Scripted edits of the repaired route (flow/route_edit.tcl), then the
+# The scripted edit of the repaired route (flow/route_edit.tcl), then the
 # router's checker on the edited route, reported
 route_check: $(BUILD)/5_4_route_check.odb
 $(BUILD)/5_4_route_check.odb: $(BUILD)/5_3_route_repair.odb $(BUILD)/stamps/route_check.md5
 	$(call TIMED,route_edit) env $(STAGE_ENV) $(ROUTE_ENV) $(OPENROAD) flow/route_edit.tcl | tee $(LOGS)/5_4_route_edit.log
 	$(call TIMED,route_check) env $(STAGE_ENV) $(ROUTE_ENV) $(OPENROAD) flow/route_check.tcl | tee $(LOGS)/5_4_route_check.log
 
+# Timing ECO on the checked route: data slew, clock slew and hold repaired
+# on its extracted wires, then every signal net routed again
+route_eco: $(BUILD)/5_5_route_eco.odb
+$(BUILD)/5_5_route_eco.odb: $(BUILD)/5_4_route_check.odb $(BUILD)/stamps/route_eco.md5
+	$(call TIMED,route_eco) env $(STAGE_ENV) $(ROUTE_ENV) $(OPENROAD) flow/route_eco.tcl | tee $(LOGS)/5_5_route_eco.log
+
+# Hold ECO on the routed timing ECO: the last hold misses repaired on its
+# extracted wires, then every signal net routed again
+route_hold: $(BUILD)/5_6_route_hold.odb
+$(BUILD)/5_6_route_hold.odb: $(BUILD)/5_5_route_eco.odb $(BUILD)/stamps/route_hold.md5
+	$(call TIMED,route_hold) env $(STAGE_ENV) $(ROUTE_ENV) $(OPENROAD) flow/route_hold.tcl | tee $(LOGS)/5_6_route_hold.log
+
 # Fill, final database, DEF, netlist and SPEF
-# ROUTE_REPAIR=no finishes the detailed-route database without the repair
-# stage; the final timing report then says so in its first line.
+# ROUTE_REPAIR=no finishes the detailed-route database without the
+# post-route repair, route check and timing and hold ECO stages; the final timing
+# report then says so in its first line.
 ROUTE_REPAIR ?= yes
-FINISH_DB := $(if $(filter no,$(ROUTE_REPAIR)),$(BUILD)/5_route.odb,$(BUILD)/5_4_route_check.odb)
+FINISH_DB := $(if $(filter no,$(ROUTE_REPAIR)),$(BUILD)/5_route.odb,$(BUILD)/5_6_route_hold.odb)
 finish: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(FINISH_DB) $(BUILD)/stamps/finish.md5
 	$(call TIMED,finish) env $(STAGE_ENV) FINISH_DB=$(FINISH_DB) $(OPENROAD) flow/finish.tcl | tee $(LOGS)/6_final.log
