@@ -119,11 +119,10 @@ Power
 The block's supply pins are its M9 straps, 1.6 um wide on a 21.6 um pitch,
 VDD and VSS alternating, over the whole die. Connect them from the chip's
 grid with vias on every strap that your top-level M9 or above crosses. The
-block draws about 142 mW at the typical corner on its workload (142.09 mW,
-the sign-off's figure on release 1.0, run 14; SRAMs included with 6 mW for
-each 256x128 and 1 mW for each 32x46 macro on top of their Liberty power).
-Run 16, the sign-off run of the commit after the release, reads 143.35 mW
-on the same workload.
+block draws about 142 mW at the typical corner on its workload (the
+sign-off's figure on run 21, the layout handed over; SRAMs included with 6 mW
+for each 256x128 and 1 mW for each 32x46 macro on top of their Liberty
+power).
 
 The static IR drop inside the block must stay within 2% of the supply per
 rail at the typical corner, measured from the M9 straps. The chip's grid
@@ -131,7 +130,7 @@ above the straps has its own share of the drop, so budget the total at the
 chip level from both. The first routed layout dropped 2.66% on VDD at the
 transmit counter macro, and the grid over both counter macros was
 strengthened since (Yarra-TCM specification, Floorplan and clocking).
-Release 1.0 (run 14) and run 16 pass the 2% limit on both rails in both revisions.
+Run 21 passes the 2% limit on both rails in both revisions: 1.38% on VDD and 1.42% on VSS at the counter macros.
 
 Clocks
 ------
@@ -161,7 +160,8 @@ of skew over all registers and the ten SRAM clock pins. Take the figures for
 balancing from the timing model of each corner (``yarra_tcm_ss.lib``,
 ``yarra_tcm_ff.lib``) or from ``make clock-report`` on the final database,
 which gives the earliest, latest and mean arrival at SS, TT and FF. On
-release 1.0 (run 14, extracted) the ``core_clk`` registers read:
+run 21, the layout handed over (extracted), the ``core_clk`` registers
+read:
 
 .. list-table::
    :header-rows: 1
@@ -171,17 +171,17 @@ release 1.0 (run 14, extracted) the ``core_clk`` registers read:
      - mean
      - latest
    * - SS
-     - 266.0 ps
-     - 306.3 ps
-     - 432.1 ps
+     - 260.4 ps
+     - 293.3 ps
+     - 351.7 ps
    * - TT
-     - 215.3 ps
-     - 246.9 ps
-     - 360.2 ps
+     - 203.8 ps
+     - 234.3 ps
+     - 294.5 ps
    * - FF
-     - 188.0 ps
-     - 216.5 ps
-     - 330.5 ps
+     - 174.2 ps
+     - 204.0 ps
+     - 266.9 ps
 
 The latest sinks miss the 350 ps and 80 ps limits (the block is not signed
 off; the README lists the miss), so balance against the mean and allow for
@@ -246,7 +246,7 @@ stages). There are 16 chains, each from ``scan_in[n]`` to ``scan_out[n]``.
      - length
    * - 0 to 14
      - ``core_clk``
-     - within 5% of each other (1,806 or 1,807 flops in run 14)
+     - within 5% of each other (1,810 or 1,811 flops in run 21)
    * - 15
      - ``apb_clk``
      - the APB slave's flops only

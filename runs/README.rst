@@ -200,6 +200,15 @@ each run that changed the flow.
      - 61,623 after the first pass, 0 after its 51st iteration; after the repair's route, 0 after its 12th; the router's checker over the die finds no signal net against a supply net (879 markers); sign-off's routing check finds no violation
      - 21,415 (signoff figure)
      - run20.rst
+   * - 21, commit c8b10f0: the timing and hold ECO stages on run 20's checked route
+     - ``make route_check`` and ``make route_eco`` (its second route; the first, with copied clock drivers, was replaced), then ``make signoff SIGNOFF_ARGS=--record`` as one command from the hold ECO on: every later stage of both revisions, ``signoff run`` of both and the own checks (run21.rst)
+     - -42.7 ps (after the timing ECO, extracted); -41.1 ps, TNS -0.25 ns (final, extracted); -41.1 ps, TNS -0.25 ns, 8 endpoints (sign-off)
+     -
+     - +10.0 ps (timing ECO's hold repair, extracted); -22.0 ps (after its route, extracted); +8.0 ps (hold ECO's repair); +4.5 ps (final, extracted); passes, +7.1 ps at FF (sign-off)
+     - as run 20
+     - timing ECO's route: 60,365 after the first pass, 0 after its 10th iteration; hold ECO's route: 60,551 after the first pass, 0 after its 8th; the router's checker over the die finds no signal net against a supply net (889 markers); sign-off's routing check finds no violation
+     - 21,542 (signoff figure)
+     - run21.rst
 
 Run 5's clock tree probe (stock tree with LVT buffers and the macro clock
 pins hung on the register tree afterwards) read 404.7 to 577.8 ps of

@@ -10,7 +10,7 @@ time-shared datapath serves each direction, with four 256x128 SRAMs per
 direction and two 32x46 counter SRAMs. The block is implemented flat in ASAP7
 at 1.0 GHz.
 
-![Finished layout of run 20, the build from an empty build folder of the commit handed over](runs/yarra_tcm_final.png)
+![Finished layout of run 21, the layout handed over](runs/yarra_tcm_final.png)
 
 ## Release run
 
@@ -27,57 +27,50 @@ open: setup, hold, slew and clock slew) and SIGNOFF OPEN for
 checks pass except the clock tree (open). Every miss is listed in
 `signoff/pending` with its best figure and cause.
 
-**The commit handed over carries the RTL of commit aa5b82b** (the output
-valid registers take a core reset at the ready outputs' edge) **and the
-flow of run 19, which run 20 built from an empty build folder**
-(`runs/run20.rst`). Make ran every stage of both revisions. On that build
-folder, `make signoff SIGNOFF_ARGS=--record` then ran as one command at
-commit 78bab32 and, with every stage up to date by its input checksums,
-redid only the sign-off step: both `signoff run` commands, the own checks
-and their faults, in 2 h 5 min, exit status 0. Later commits change only
-run records, this README and the reason text of `signoff/pending`.
-`yarra_tcm` and `yarra_tcm_eco` each give SIGNOFF OPEN (25 passed; open:
-setup, hold, slew and clock slew); DRC, LVS, routing, IR drop, equivalence
-and every other check pass for both, and their record is
-`runs/signoff.csv`. The own checks pass except the clock tree (open).
-**The block is not signed off.** Every miss stands in `signoff/pending`
-with the figure of run 20 and the best before the mend. Release 1.0 stays
-commit 9c2bc1c, whose RTL answers a request in flight at a core reset's
-first edge.
+**The layout handed over is run 21's** (`runs/run21.rst`): the RTL of
+commit aa5b82b (the output valid registers take a core reset at the ready
+outputs' edge), placed and routed by run 20 from an empty build folder
+(`runs/run20.rst`), then repaired by the `route_eco` and `route_hold`
+stages on its routed database, and finished, streamed and given its views
+in both revisions. On that build folder `make signoff SIGNOFF_ARGS=--record`
+ran as one command from the hold ECO on (the route check and the timing ECO
+had run by `make route_check` and `make route_eco` before it), with exit
+status 0 after 3 h 42 min (23:07:55 to 02:50:24). `yarra_tcm` gives SIGNOFF OPEN (26 passed; open: setup, slew and clock slew) and
+`yarra_tcm_eco` SIGNOFF OPEN (26 passed; open: the same three); their record is `runs/signoff.csv`. The own
+checks pass but for the clock tree (open under its pending row): reset and scan simulation of both revisions, SLVT share, outline and the ECO's frozen macros and grid. **The block is not signed off.** Every miss stands in
+`signoff/pending` with run 21's figure. Release 1.0 stays commit 9c2bc1c,
+whose RTL answers a request in flight at a core reset's first edge.
 
 ## Targets and results
 
-Figures below come from run 20, the build of the commit handed over from an
-empty build folder, unless they name another run (CHANNELS = 5). Sign-off
-figures are from the base's `signoff run` in `make signoff` on that build
-folder, own checks from its `scripts/own_checks.sh`. Runs 19 and earlier ran on
-the RTL before the mend of aa5b82b; runs 16 to 18 share one netlist and
-clock tree.
+Figures below come from run 21, the layout handed over (CHANNELS = 5).
+Sign-off figures are from the base's `signoff run` in `make signoff`, own
+checks from its `scripts/own_checks.sh`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -74.7 ps on 18 of 56,805 endpoints (TNS -0.53 ns), `u_transcoder.body_channel[1]` to the enable of a copied clock gate of `u_tx_buffer.g_entry[2]` (open; before the mend: run 18 -74.5 ps on 8, run 19 -129.7 ps on 37, run 14, release 1.0, -131.2 ps on 211) | `signoff run` |
-| hold at FF, 8 ps uncertainty | no negative slack | -15.4 ps on 22 endpoints (TNS -0.07 ns), `u_descrambler.plain_data[259]` to `u_transcoder.t1_slot[251]` (open; run 18: -7.7 ps on 11; run 19: -12.5 ps on 19; run 14: -4.2 ps on 3) | `signoff run` |
+| setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | -41.1 ps on 8 of 56,805 endpoints (TNS -0.25 ns), `u_transcoder.evt_groups_valid` to the enables of the copied clock gates of `u_tx_buffer.g_entry[2]` (open) | `signoff run` |
+| hold at FF, 8 ps uncertainty | no negative slack | passes: +7.1 ps at FF, `u_transcoder.t1_slot[53]` to `u_transcoder.t1_slot[309]` (scan input); +16.1 ps at TT, +23.3 ps at SS | `signoff run` |
 | client throughput, five clients | at least 206.0 Gb/s | 206.21 Gb/s (bench 16 of 16) | `signoff run` (bench) |
-| clock insertion delay | at most 350 ps at SS | 371.9 ps at SS, at `u_rx_buffer.rd_data[411]` (open; run 15: 375.7 ps; run 19: 401.6 ps; run 14: 432.1 ps) | `make clock-report` |
-| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 114.4 ps at SS, 109.7 ps at TT, 109.5 ps at FF, from `u_tx_counters.rd_data[2]`; the macro pins lie within the window (open; run 15: 116.1, 108.1 and 106.7 ps; run 19: 141.6, 139.0 and 140.6 ps; run 14: 166.1, 144.9 and 142.5 ps) | `make clock-report` |
-| SLVT share | at most 32% of cells | 14.50% of logic cells (18,771 of 129,418) | `make slvt-share` |
+| clock insertion delay | at most 350 ps at SS | 351.7 ps at SS, at `u_rx_buffer.rd_data[491]` (open) | `make clock-report` |
+| clock skew, all sinks with the 10 macro clock pins | within 80 ps | 91.3 ps at SS, 90.7 ps at TT, 92.8 ps at FF, from `u_tx_counters.rd_data[2]`; the macro pins lie within the window (open) | `make clock-report` |
+| SLVT share | at most 32% of cells | 14.38% of logic cells (18,771 of 130,542) | `make slvt-share` |
 | outline | 1.6:1 from 52% starting utilization | 1.6000:1, 52.02%, die 313.200 x 195.750 um as `signoff/outline.toml` | `make outline-check` |
 | scan | 16 chains, 0 to 14 within 5% | 16 chains; a pattern shifts through all 27,240 flops (27,241 in the ECO revision); chains 0 to 14 hold 1,810 or 1,811 flops and chain 15 87 | `make scan-sim` |
 | four-state reset | no output unknown after reset | passes, 16 outputs known | `make reset-sim` |
 | size | about 50,000 placed instances (estimate) | 118,233 cells at synthesis; size passes | `signoff run` (size) |
-| global-route overflow at the 0.25 derate | none | 11 (7 on M4, 4 on M6) after the global-route repair (run 19: 1); none in the post-route repair's global route (run 19: 4) | flow reports |
-| detailed routing | no violation | none by the router's count, in the route (0 after its 51st iteration) and in the route from scratch after the repair (0 after its 12th); the router's checker over the die finds no signal net against a supply net (879 markers between signal nets, which sign-off's routing check does not report; their cause is not found) | flow reports |
-| DRC | no violation beyond a stock block's | passes on the deck's default draw of windows (128 of 640), and on a second draw (`signoff run ... --only drc --seed 2`, 1,058 s) of run 20's GDS; on run 19's and run 18's the second draw passed too, and in run 17 it found 2 markers of M7.W.3 on the 64 nm `core_clk` pin that the route edit now draws at 32 nm | `signoff run` (drc) |
+| global-route overflow at the 0.25 derate | none | 11 (7 on M4, 4 on M6) after the global-route repair; none in the post-route repair's global route | flow reports |
+| detailed routing | no violation | none by the router's count in each route: the hold ECO's route from scratch, the last, reached 0 after its 8th iteration; the router's checker over the die finds no signal net against a supply net (889 markers between signal nets, which sign-off's routing check does not report; their cause is not found) | flow reports |
+| DRC | no violation beyond a stock block's | passes on the deck's default draw of windows (128 of 640) | `signoff run` (drc) |
 | LVS | every pin on its net | passes | `signoff run` (lvs) |
-| routing | no open, no short, the technology LEF's rules | passes: 0 violations, opens and shorts, 1.672 m of wire (the ECO revision: passes, 1.675 m) | `signoff run` (routing) |
-| static IR drop | at most 2% per rail | passes | `signoff run` (ir) |
-| slew and capacitance | Liberty's and the SDC's limits | 637 pins over the slew limit at SS (225 at TT, 266 at FF), worst the scan-enable pins of the receive buffer's copied capture gates at 549.7 ps; no pin over its capacitance limit (open; run 15: 243 pins; run 19: 645 pins and one capacitance pin) | `signoff run` (electrical) |
-| match to the RTL | as the sign-off limits give | passes; 183 of 84,476 points rest on random cycles (`u_scrambler.partial_bits`) | `signoff run` (rtl) |
-| clock slew at TT, port skew | at most 60 ps, 50 ps | 88 clock pins over the slew limit at TT, worst 120.6 ps at `u_tx_buffer.g_entry[4].data[479]` (open; run 15: 61 pins, 124.8 ps; run 19: 85 pins, 130.3 ps; run 14: 370 pins, 132.0 ps); port skew passes | `signoff run` (clocks) |
-| equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power, SDC, constrained ports, exceptions, faults, goals | as the sign-off limits give | all pass; power 142.1 mW at TT over `test=workload` (an estimate: the SRAMs have no power view); faults: both project faults caught by the bench | `signoff run` |
-| coverage | 90% of lines and branches | passes | `signoff run` (coverage) |
-| mutants | 85% of 30, 70% of 20 in control logic | passes; survivors 15, 29, 103 and 107 (below) | `signoff run` (mutants) |
+| routing | no open, no short, the technology LEF's rules | passes: 0 violations, opens and shorts, 1.671 m of wire (the ECO revision: passes, 1.674 m) | `signoff run` (routing) |
+| static IR drop | at most 2% per rail | passes: 1.38% on VDD, 1.42% on VSS | `signoff run` (ir) |
+| slew and capacitance | Liberty's and the SDC's limits | 10 pins over the slew limit at SS (6 at TT, 6 at FF), worst 352.9 ps at `input1000/A` (a port's input buffer); five of the others are inputs of the timing ECO's split buffers, the rest a wire buffer's input, a register's D and two logic inputs; no pin over its capacitance limit (open) | `signoff run` (electrical) |
+| match to the RTL | as the sign-off limits give | passes; 27,424 of 27,607 registers' next states proved equal to the RTL, and no difference in 64 random runs of 20,000 cycles | `signoff run` (rtl) |
+| clock slew at TT, port skew | at most 60 ps, 50 ps | 39 of 27,244 clock pins over 60 ps at TT, worst 96.3 ps at `u_tx_buffer.ram_wdata[194]` (open); port skew passes | `signoff run` (clocks) |
+| equivalence, gate-level simulation, structure, size, placement, macros, grid, crossings, corners, parasitics, power, SDC, constrained ports, exceptions, faults, goals | as the sign-off limits give | all pass; power 142.0 mW at TT over `test=workload` (an estimate: the SRAMs have no power view); cell area 21,542.5 um2; faults: both project faults caught by the bench | `signoff run` |
+| coverage | 90% of lines and branches | passes: 99.87% of lines, 99.08% of branches | `signoff run` (coverage) |
+| mutants | 85% of 30, 70% of 20 in control logic | passes (28 of 30, 18 of 20 in control logic); survivors 15, 29, 103 and 107 (below) | `signoff run` (mutants) |
 
 Four mutants survive the bench, each with its reason. Mutants 15 and 107
 hold a clock gate open (the delineator's fine stage, a transmit counter
@@ -102,79 +95,45 @@ needs, so CHANNELS stays at 5.
 
 ### What is open
 
-Each miss has had at least three attempts (runs 12 to 18). Run 20
-(`runs/run20.rst`) builds the commit handed over, with the output reset
-mend, from an empty build folder on the flow of run 19, and has the best
-clock tree; run 19 (`runs/run19.rst`) is the `make signoff` from an empty
-build folder on the RTL before the mend; run 18 (`runs/run18.rst`), the
-same flow on run 17's build folder, has the best setup and hold; the
-records of runs 14 to 17 give the earlier steps. Run 20's setup (-74.7 ps)
-lies within 0.2 ps of run 18's, on another path, and its hold (-15.4 ps)
-is the worst since the release.
+The run records give each attempt: `runs/run21.rst` for the layout handed
+over, and `runs/README.rst` for the table of runs and the records of the
+earlier ones.
 
-- Setup: run 13's -410.2 ps came from the transmit staging queue, whose
-  flops the placer left in the receive channels; run 14 keeps them beside
-  their macros (-131.2 ps), and run 15 copies each widely read reset
-  register per group of its loads, which took out run 14's worst paths.
-  Run 15's post-route repair then lost its gain (-110.3 to -289.1 ps): its
-  second round split a staging select net with a wire buffer, timed the new
-  net on a placement estimate (21.7 fF), and the router took it round the
-  macro row (337 um for 107 um of span, 59 fF extracted). Run 16 repairs
-  slew in that round without a margin and lets the global router route
-  the nets of paths under 150 ps of slack first; it reads -74.6 ps on 8
-  endpoints (TNS -0.25 ns), still from `u_tx_buffer.head` through the
-  staging select; the head pointer's clock arrives 29.5 ps after the
-  write register's. Hold reads -7.7 ps at FF on 11 endpoints, at the staging
-  queue's late clock. A hold margin of 15 ps in the repair's second round
-  (run 17's first start) put 3,331 hold buffers on the die and left -204.3
-  ps on the global routes (run 16: -69.0 ps), so it was taken out again.
-- Slew: run 15's 20% slew margin gave 243 pins over the limit, run 16
-  without it 691 (run 14: 1,046). The worst are the SE pins of copied
-  clock gates (663 ps), on scan-enable nets whose strong drivers keep their
-  own slew in range while the wire's resistance makes the pins' slew:
-  `repair_design` does not count these (43 violations where the timer
-  counts 257 on run 15's database), and a maximum wire length made it
-  split them in a probe (`runs/run16.rst`). In the flow (run 17's first
-  start), a maximum wire length of 100 um in the repair's first slew
-  repair inserted 948 buffers and left the global routes at -346.4 ps
-  (run 16: -178.5 ps), so it was taken out again. Runs 16, 18 and 19 also have
-  one pin over its capacitance limit (a hold buffer's output: `hold10484/Y`
-  in run 18, `hold10123/Y` in run 19).
-- Clock tree, clock slew: the tree of runs 13 and 14 meets its placed
-  targets and misses on extracted parasitics (run 14: 432.1 ps insertion
-  and 166.1 ps skew at SS). Run 15 steps the leaf drivers up earlier
-  (375.7 ps, 116.1 ps of skew at SS, 61 clock pins over 60 ps at TT);
-  run 16 has the same tree, routed again (100 clock pins over, worst
-  104.4 ps). Feeding the registers inside the macro row from the strips
-  above and below it is the next step (`runs/clock_tree.rst`).
-- The placement does not repeat: run 19's, from the same placement
-  script and the same synthesized netlist as run 15's, orders the reset
-  copies' nets and pins otherwise, so every later stage differs, and run
-  19 ends 55 ps slower than run 18 (-129.7 against -74.5 ps) with a tree
-  20 ps later (401.6 against 381.7 ps). The cause lies in
-  `flow/place_resets.tcl`, which removes each reset tree's buffers and
-  nets in the order of `lsort -unique` over object handles, whose text
-  holds a memory address, so the ids that the copies then take change from
-  one session to the next. A probe after run 19 (`runs/run19.rst`) ran
-  the staging and reset steps on run 19's global placement in separate
-  sessions: the script as committed gave three different net orders in
-  three sessions, and a copy that removes them in the order first found
-  gave the same dump of every net and instance (id, name, place) in four.
-  The later placement steps were not probed. The fix changes the
-  placement script; it is not in the flow handed over, which run 20
-  built again from an empty build folder with the script as committed.
-  The route edit's first edit is drawn for run 18's route, so a rebuild
-  applies it only where its miss recurs; neither run 19's nor run 20's
-  route holds it. It stays in `flow/route_edit.tcl`, in the `route_check`
-  stage, and applied as drawn in run 18, at commit 8586516.
-- Closed in run 18 (both in `flow/route_edit.tcl`): the M4 end-of-line
-  violation between VDD and `_014129_` of runs 16 and 17, where the
-  router's patch carried a line end that another net's corner pushed west
-  into a VDD via pad's keepout; the edit moves the jog one M3 track east
-  and drops the patches (earlier attempts: a reroute of the net among
-  kept wires in run 17, which made shorts, and the router's own repair
-  passes). And the `core_clk` pin's M7.W.3 (64 nm, an even multiple of the
-  M7 minimum), drawn at 32 nm; the floorplan still draws 64 nm.
+- Setup at SS: -41.1 ps on 8 endpoints, all from the transcoder's group
+  valid and body channel registers to the enables of the transmit staging
+  entries' copied clock gates. The post-route repair times the nets that
+  it makes on placement estimates, and the route that follows detours
+  round the macro row.
+- Slew: 10 pins over the 320 ps limit at SS (6 at TT, 6 at FF), up to
+  352.9 ps: a port's input buffer, five inputs of the timing ECO's split
+  buffers, whose driver's wire to them is still long, and four others.
+- Clock slew at TT: 39 of 27,244 clock pins over 60 ps, worst 96.3 ps at `u_tx_buffer.ram_wdata[194]`. The pins left lie on leaves of 30 or
+  more registers behind one copied clock gate (ICGx6p67DC) and on trunk
+  leaves (BUFx16f) whose clock gates lie 30 to 80 um apart. A copy of the
+  driver for half of such a leaf split the leaves by which the scan chains
+  are cut and put 80 ps of skew on their hops (`runs/run21.rst`), so the
+  timing ECO leaves them.
+- Clock tree: insertion 351.7 ps at SS (limit 350) and skew 91.3, 90.7
+  and 92.8 ps at SS, TT and FF (limit 80). The tree meets its placed
+  targets and misses on extracted parasitics, whose latest branches run over the macro row;
+  feeding the registers inside the macro row from the strips above and
+  below it is the next step (`runs/clock_tree.rst`).
+- The placement does not repeat from one session to the next:
+  `flow/place_resets.tcl` removes each reset tree's buffers and nets in
+  the order of `lsort -unique` over object handles, whose text holds a
+  memory address, so the ids that the reset copies take change from one
+  session to the next. A copy that removes them in the order first found
+  gave the same dump of every net and instance in four sessions
+  (`runs/run19.rst`); the later placement steps were not probed. The fix
+  is not in the flow, because it changes the placement and so every stage
+  after it. The timing and hold ECO stages repair hold, slew and clock
+  slew on the extracted route that a placement gives; they have run on
+  run 20's route only.
+- Global-route overflow: 11 gcells (7 on M4, 4 on M6) after the
+  global-route repair; none in the post-route repair's global route.
+- The router's checker finds 889 markers between signal nets on the
+  final route, which sign-off's routing check does not report; their cause
+  is not found.
 
 ## ECO revision
 
@@ -193,23 +152,23 @@ move (run 13's trial, `runs/eco_bench.rst`). `flow/eco_synth.tcl`
 synthesizes the patched RTL for the equivalence proof and keeps the base
 mapping of every module that the patch leaves unchanged.
 
-Figures come from run 20's `make signoff` on the kept build folder
-(`signoff run signoff/yarra_tcm_eco.toml -j 4 --record` and
-`scripts/own_checks.sh`), unless they name `make eco`.
+Figures come from run 21's `make signoff` (`signoff run
+signoff/yarra_tcm_eco.toml -j 4 --record` and `scripts/own_checks.sh`),
+unless they name `make eco`.
 
 | target | measured | run |
 |---|---|---|
-| bench, coverage on the patched RTL | pass (mutants: pass, survivors the base's four under the patched RTL's numbers 15, 29, 104 and 108) | run 20, `signoff run signoff/yarra_tcm_eco.toml` |
+| bench, coverage on the patched RTL | pass (mutants: pass, survivors the base's four under the patched RTL's numbers 15, 29, 104 and 108) | run 21, `signoff run signoff/yarra_tcm_eco.toml` |
 | the ECO bench on the base RTL | fails in `test=errors` at the first corrected unit, as it must | `runs/eco_bench.rst` |
-| cells added and moved | at most 200: 162 added, 0 moved, 27 removed (runs 16 to 19 the same) | run 20, `make eco` |
-| detailed route | none by the router's count after the route of every signal net (60,326 after the first pass, 0 after its 18th iteration; run 19: 60,768 after the first) | run 20, `make eco` |
-| equivalence with the resynthesized patched RTL | passes | run 20, `signoff run` (equiv) |
-| match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 20, `signoff run` (rtl, frozen) |
-| setup, hold, slew | -65.8 ps at SS on 12 endpoints (TNS -0.37 ns), hold -16.4 ps at FF on 25 (TNS -0.09 ns), 631 slew pins at SS, no capacitance pin: the base's misses (open; before the mend, run 19: -127.3 ps on 35, hold -11.8 ps, 633 pins; run 18: -82.7 ps on 14) | run 20, `signoff run` |
-| placement, grid, corners, parasitics, power, size, structure | pass (power 142.1 mW at TT) | run 20, `signoff run` |
-| routing, DRC, LVS, IR drop, crossings, SDC, ports, exceptions, macros, goals | pass (routing: 1.675 m of wire; DRC also on a second draw, `--only drc --seed 2`, 1,055 s) | run 20, `signoff run` |
-| clock slew at TT | 87 of 27,245 clock pins over 60 ps, worst 120.2 ps at `u_tx_buffer.g_entry[4].data[479]`: the base's tree, unchanged by the ECO (open; run 19's revision: 85 pins, worst 133.4 ps) | run 20, `signoff run` (clocks) |
-| reset-sim, scan-sim (27,241 flops), the frozen macros and grid | pass | run 20, `scripts/own_checks.sh` |
+| cells added and moved | at most 200: 162 added, 0 moved, 27 removed | run 21, `make eco` |
+| detailed route | none by the router's count after the route of every signal net (60,826 after the first pass, 0 after its 16th iteration); the router's checker over the die finds no signal net against a supply net (783 markers) | run 21, `make eco` |
+| equivalence with the resynthesized patched RTL | passes | run 21, `signoff run` (equiv) |
+| match to the patched RTL, frozen base (clock tree, pins, pin order, outline, M8 and M9) | pass | run 21, `signoff run` (rtl, frozen) |
+| setup, hold, slew | setup -47.7 ps at SS on 9 of 56,812 endpoints (TNS -0.30 ns), the base's miss; hold passes (+7.3 ps at FF); 5 slew pins at SS (1 at TT, 1 at FF), worst 346.9 ps at `input1000/A`; no capacitance pin (open) | run 21, `signoff run` |
+| placement, grid, corners, parasitics, power, size, structure | pass (power 142.1 mW at TT, cell area 21,557.8 um2) | run 21, `signoff run` |
+| routing, DRC, LVS, IR drop, crossings, SDC, ports, exceptions, macros, goals | pass (routing: 1.674 m of wire; IR drop as the base's) | run 21, `signoff run` |
+| clock slew at TT | 50 of 27,245 clock pins over 60 ps, worst 106.0 ps at `u_tx_buffer.ram_wdata[194]`: the base's tree, rerouted with every signal net (open) | run 21, `signoff run` (clocks) |
+| reset-sim, scan-sim, the frozen macros and grid | pass (27,241 flops) | run 21, `scripts/own_checks.sh` |
 
 ## RTL freeze
 
@@ -245,7 +204,9 @@ and reruns only when the content of its inputs changes.
 | `global_route` | `flow/route.tcl` | global route, slew, setup and hold repair on its parasitics, incremental global route |
 | `route` | `flow/detail_route.tcl` | detailed route |
 | `route_repair` | `flow/route_repair.tcl`, `flow/route_fix.tcl` | slew, setup and hold repair on extracted parasitics of the routed database, a global route of every signal net that takes the nets of paths under 150 ps of slack first, a second repair on those global routes, then every signal net routed in detail again with V1 keepouts beside the cells' off-grid V1 cuts |
-| `route_check` | `flow/route_edit.tcl`, `flow/route_check.tcl`, `flow/route_fix.tcl` | two scripted edits of the repaired route, each of which stops the stage if its shapes are not where it was drawn (the first applies only where the router's checker finds the miss that it was drawn for): the jog of `_014129_` under a VDD via stack moved one M3 track east with the router's two M4 patches there dropped (the end-of-line miss of runs 16 and 17), and the `core_clk` pin drawn at the M7 minimum width (the floorplan's 64 nm breaks M7.W.3); then the router's checker in the first edit's window, which stops the stage on any marker of that net, and over the die, reporting each signal net that it finds against a supply net |
+| `route_check` | `flow/route_edit.tcl`, `flow/route_check.tcl`, `flow/route_fix.tcl` | the `core_clk` pin drawn at the M7 minimum width (the floorplan's 64 nm breaks M7.W.3; the edit stops the stage if the pin is not as drawn), then the router's checker over the die, reporting each signal net that it finds against a supply net |
+| `route_eco` | `flow/route_eco.tcl`, `flow/route_fix.tcl` | timing ECO on the extracted route: hold repair to a 10 ps margin at FF, then each data net with a pin over 290 ps at SS given a driver of twice the drive (below x6, at most ten loads) or its loads split into clusters behind BUFx4f buffers, each clock net of at most eight sinks with a sink over 60 ps at SS given a driver of twice the drive; the edited cells legalized with every other cell held, then every signal net routed again from the global routes, and the router's checker over the die (report only) |
+| `route_hold` | `flow/route_hold.tcl`, `flow/route_fix.tcl` | hold repair to an 8 ps margin at FF on the timing ECO's extracted route, the new cells legalized with every other cell held, every signal net routed again from the global routes, and the router's checker over the die (report only) |
 | `finish` | `flow/finish.tcl` | fill, final database, DEF, netlists, SDC, SPEF |
 | `gds` | `flow/stream.py` | GDS streamed by KLayout with the platform's layer map, cells as instances |
 | `views` | `flow/views.tcl` | LEF abstract, SS and FF timing models, SPEF under each corner's name and each mode's resolved SDC, for both revisions, and the ECO's GDS |
@@ -254,52 +215,32 @@ and reruns only when the content of its inputs changes.
 | `signoff` | | every check of `signoff run` in both modes for both revisions, the two runs side by side at four jobs each, then the own checks of both |
 
 `make finish ROUTE_REPAIR=no` (and `gds`, `views`, `signoff` with the same
-setting) finishes the detailed-route database without the post-route repair
-and route check stages (so the `core_clk` pin keeps the floorplan's 64 nm width); the first line of `reports/final_timing.rpt` names the database that
-was finished. "ECO" in this repository means only the functional ECO
-revision.
+setting) finishes the detailed-route database without the post-route
+repair, route check, timing ECO and hold ECO stages (so the `core_clk` pin keeps the
+floorplan's 64 nm width); the first line of `reports/final_timing.rpt`
+names the database that was finished. The functional change of the ECO
+revision is "the ECO revision" (`flow/eco.tcl`); `route_eco` is the base's
+own timing ECO, which the ECO revision inherits with the base's final
+database.
 
-Run 14, the release run, took on one machine of 15 cores and 48 GB with a
-32 GB swap file: synthesis 342 s, floorplan and grid 28 s, placement 952 s,
-clock tree and repair 455 s, global route and repair 714 s, detailed route
-3,039 s (peak 24.6 GB on 14 threads), post-route repair with its two rounds
-and the route from scratch 4,351 s (peak 29.9 GB), finishing, GDS and views
-about 550 s, the ECO's synthesis 470 s and the ECO itself 3,120 s (peak
-27.5 GB): about 3 hours 50 minutes to the sign-off step
-(`runs/run14.rst`). Its sign-off step took 2 hours 6 minutes for the two
-revisions side by side (routing, the last check, at 7,579 s), and the own
-checks with their faults about 20 minutes more. Run 15, on the flow after
-the release, took synthesis 218 s, placement 660 s, clock tree and repair
-407 s, global route 815 s, detailed route 3,809 s (peak 23.8 GB, beside
-run 14's sign-off for its first hour), post-route repair 2,524 s (peak
-29.8 GB), finishing, GDS and views 415 s, the ECO 2,355 s and its synthesis
-317 s (`runs/run15.rst`). Run 16 took the post-route repair 2,570 s (peak
-29.9 GB), finishing, GDS and views 446 s, the ECO 2,475 s (peak 27.4 GB)
-and its GDS and views 323 s, and its sign-off step 2 hours 16 minutes
-(routing of the base, the last check, at 8,185 s; `runs/run16.rst`). Run
-17 took the post-route repair 3,169 s (peak 30.0 GB), the route check
-193 s (peak 22.1 GB), finishing, GDS and views about 520 s, and the ECO
-3,067 s (peak 27.6 GB) with its GDS and views about 435 s; its
-`signoff run --only` took 1,327 s for the base's DRC and 1,927 s for its
-routing (`runs/run17.rst`). Run 18 took the route edit 11 s, the route
-check 275 s (peak 22.1 GB), finishing, GDS and views 631 s, the ECO
-3,023 s (peak 27.6 GB) and its GDS and views 364 s, and its sign-off step
-about 2 hours 15 minutes (routing of the base, the last check, at
-8,045 s; `runs/run18.rst`). Run 19, from an empty build folder, took
-synthesis 246 s, floorplan and grid 41 s, placement 536 s, clock tree and
-repair 412 s, global route 783 s, detailed route 3,466 s (peak 24.4 GB on
-14 threads), post-route repair 2,924 s (peak 30.0 GB), route edit and
-check 194 s, finishing, GDS and views 421 s, the ECO 2,491 s (peak
-27.5 GB) and its GDS and views 448 s, and its sign-off step about 2 hours
-16 minutes (routing of the base at 7,951 s, its faults 144 s after it;
-`runs/run19.rst`). Run 20, from an empty build folder, took synthesis
-241 s, floorplan and grid 26 s, placement 656 s, clock tree and repair
-437 s, global route 923 s, detailed route 4,337 s (peak 24.3 GB on 14
-threads, beside a CI run for half an hour), post-route repair 4,095 s
-(peak 29.8 GB), route edit and check 321 s, finishing, GDS and views
-649 s, the ECO 3,563 s (peak 27.3 GB, beside the base's sign-off run) and
-its GDS and views 353 s: about 4 hours 27 minutes from the start to the
-ECO's synthesis (`runs/run20.rst`). Its base sign-off run took 6,852 s at four jobs, beside the ECO stage for its first hour (routing, the last long check, at 6,684 s), and the own checks with their faults 1,233 s. `make signoff` on its kept build folder then took 7,484 s: the two sign-off runs side by side 6,435 s (routing of the base at 6,280 s), the own checks with their faults 1,049 s.
+`retired/` holds the scripts of edits that the layout handed over no longer
+needs. They are outside the build and CI. `retired/route_edit_1.tcl` moved
+the jog of `_014129_` under a VDD via stack one M3 track east (the M4
+end-of-line miss of runs 16 and 17); it ran in the `route_check` stage
+from commit 8586516, where run 18's route needed it, to commit f3a056b;
+neither run 19's nor run 20's route held its miss. To apply it, build
+the `route_check` stage at commit 8586516.
+
+On one machine of 15 cores and 48 GB with a 32 GB swap file, run 20 took
+from an empty build folder: synthesis 241 s, floorplan and grid 26 s,
+placement 656 s, clock tree and repair 437 s, global route 923 s, detailed
+route 4,337 s (peak 24.3 GB on 14 threads), post-route repair 4,095 s (peak
+29.8 GB), route edit and check 321 s (`runs/run20.rst`). Run 21 then took
+the route check 201 s, the timing ECO 2,492 s (peak 29.9 GB), the hold
+ECO 2,294 s (peak 30.0 GB), finishing, GDS and views about 490 s, the ECO
+revision 2,385 s (peak 27.4 GB) and its GDS and views about 330 s, and the sign-off step
+2 h 10 min: the two sign-off runs side by side 6,700 s (routing of the ECO revision at 6,646 s; the base's faults after its routing at 6,536 s), the own checks with their faults 1,110 s (`runs/run21.rst`). A `make signoff` from an empty build folder
+therefore takes about eight hours; `runs/README.rst` lists every run.
 
 ## Sign-off
 
@@ -346,6 +287,7 @@ timing of the block; no separate flat analysis is needed.
 | `scripts/` | floorplan and scan check, own sign-off checks, congestion map, kit simulation models for local runs |
 | `mk/` | make targets of the own checks |
 | `runs/` | run table, run records, layout pictures, sign-off figures |
+| `retired/` | edit scripts that the layout handed over no longer needs, outside the build and CI, each naming the commit at which it runs |
 
 ## Tools
 
